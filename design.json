@@ -1,0 +1,50 @@
+{
+  "top": "twister",
+  "files": [
+    "rtl/twister_pkg.sv",
+    "rtl/twister_clock_gate.sv",
+    "rtl/twister_sram_64x256.sv",
+    "rtl/twister_sram_256x128.sv",
+    "rtl/twister_reset.sv",
+    "rtl/twister_skid.sv",
+    "rtl/twister_fifo.sv",
+    "rtl/twister_ingress.sv",
+    "rtl/twister_egress.sv",
+    "rtl/twister_posterior_bank.sv",
+    "rtl/twister_rotator.sv",
+    "rtl/twister_lane.sv",
+    "rtl/twister_check_store.sv",
+    "rtl/twister_scheduler.sv",
+    "rtl/twister.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.941, "target_ns": 0.941}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "twister_tb",
+    "files": ["tb/twister_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=single",
+      "+test=offsets",
+      "+test=malformed",
+      "+test=restart",
+      "+test=backpressure",
+      "+test=reset",
+      "+test=parity",
+      "+test=quota",
+      "+test=short"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/twister_model.py",
+  "macros": ["tb/models/fakeram7_64x256.sv", "tb/models/fakeram_256x128.sv"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "goal": {"figure": "bench_sustained_pct", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
