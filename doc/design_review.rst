@@ -1,0 +1,178 @@
+==========================
+Twister-LDPC design review
+==========================
+
+The plan was reviewed before any design work, by reviewers who had only the
+requirements and the plan. They worked concrete cases through it, recomputed
+its budgets and reported only faults they could show with a failing case.
+Three areas were covered: ordinary operation, limits and mode changes, and
+budgets. Each finding below was checked against the plan and the kit's views,
+and each fix is now part of *Twister-LDPC specification* and
+*Twister-LDPC interface*. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - The first floorplan put the rotators in the centre and the lanes beyond
+       the banks. Every macro blocks M1 to M4, so over a bank stack only M6
+       runs east-west, about 1,460 tracks (1,300 with power straps). Over B1
+       the pair's read and write words (896 bits) and the west lanes' words in
+       both directions (490 bits) needed 1,386 tracks before addresses,
+       ingress and control, and about 1,870 with them.
+     - The pairs moved to the ends, with the lanes between them and the centre,
+       so lane words stay in cell rows. Ingress and egress use the pair's idle
+       buses, so only 896 bits and the addresses cross the inner bank. No M6
+       or M7 power strap runs over a macro. The fallback is a pair of four
+       macros turned R90 and R270 around a horizontal channel.
+     - The global-route congestion map over the bank stacks at the first
+       placement, with the crossing nets counted, in the run record of the
+       first placement in runs/.
+   * - R2
+     - serious
+     - With 32 lanes and two cycles a circulant, a layer's minimum is final near
+       E34 and edge 0 is written back near E40, past the 26-cycle window. The
+       macro has no write mask, so two half-word writes of one word cannot be
+       merged.
+     - At 32 lanes a layer runs as two passes, checks 0 to 31 and then 32 to
+       63. Each pass is a full 15-read layer with L = 25 under the same guard.
+       The halves touch disjoint variables, so the results equal those at 64
+       lanes bit for bit.
+     - The ``make bench32`` target, which runs the single and parity cases at
+       LANES = 32 against the same vectors as at 64 lanes.
+   * - R3
+     - serious
+     - A chain ends, a configuration with a new offset follows, then the next
+       block. The chain is still in its five flush sweeps (about 1,350 cycles
+       at the six-chain rate), so the configuration is refused as one for an
+       active chain, and the next block decodes with the old values.
+     - Each chain has a shadow configuration, written at any time and copied
+       into the working configuration when the next block's first position is
+       accepted.
+     - Bench run restart, compared with the model.
+   * - R4
+     - serious
+     - Chain 2 at position 100 receives an LLR packet with in_last on beat 39.
+       Dropping it turns the sender's position 101 into the decoder's 100, and
+       every later row couples the wrong positions until the chain ends.
+     - An LLR packet of the wrong length for a chain that takes it still counts
+       as its position. Missing LLRs are 0, beats after the 40th are dropped,
+       and an error status packet (code 4 or 5) reports it.
+     - Bench run malformed, with a short and a long LLR packet in an active
+       chain among the other malformed packets.
+   * - R5
+     - serious
+     - With scan_en held at 1 in shift, the timer passes no edge through an ICG
+       whose test pin is held at 1. The registers behind every clock gate then
+       go untimed in shift and get no hold repair, although placement-stitched
+       chain hops are the shortest paths in the block. The scan_en net itself
+       was timed in no mode.
+     - func holds scan_en at 0. shift, and the flow's own constraints, leave it
+       a timed input at 10 ns, so the shift, scan-enable and clock-gate test
+       paths are all timed and repaired.
+     - The shift-mode constraints (constraints/shift.sdc) with scan_en a timed
+       input, and full shift timing at the first full pass.
+   * - R6
+     - minor
+     - Status beats tied to retiring positions skip rows 0 and 1, whose
+       positions r - 2 are known zeros, and positions T - 1 and T retire with
+       no row of their own. The last flush sweep releases three positions, not
+       one.
+     - A status packet for every row at its last update, tagged with the row.
+       A decoded packet for every position, tagged with the position. Egress
+       room is reserved for three positions.
+     - Bench runs short (T = 0, 1, 2 and 5) and workload.
+   * - R7
+     - minor
+     - in_ready and out_valid cleared by the last reset stage still read 1 in
+       the first cycle in which the logic sees reset. A packet cut by reset has
+       no out_last. A register behind a clock gate gets no edge during reset,
+       so a stale valid bit can fire a write-back into a page that has been
+       given to a new position.
+     - The port enables come from the stage before the last. A reset status
+       packet is the first output after every reset. Every clock gate is
+       enabled while reset is asserted.
+     - Bench run reset, with an access in the first cycle after rst_n is
+       released, and the four-state reset simulation.
+   * - R8
+     - minor
+     - 470 ps of input delay and 425 ps of output delay leave 46 ps, so in_ready
+       cannot depend on the chain of the arriving beat, and the first beat for
+       a blocked chain arrives before in_ready falls.
+     - in_ready comes from a register, a one-entry skid buffer takes the beat
+       that arrives meanwhile, and head-of-line blocking is stated in the
+       interface.
+     - Bench run quota.
+   * - R9
+     - minor
+     - The centre (44 um) and the channels (20 um) were too narrow for the
+       rotators, the pipeline and control flops and about 3,600 hold buffers
+       in each channel for the SRAMs' 50 ps hold, while the lane fields sat
+       near 25% density.
+     - The centre is about 80 um wide and each channel about 30 um. The hold
+       buffers on the SRAM inputs are counted in the cell budget.
+     - The placement density map and the hold-buffer count in the record of
+       the first placement.
+   * - R10
+     - minor
+     - A lane group of eight (lanes 32 to 39) straddled the split between the
+       35 west and 29 east lanes, so one control copy and its clock gate
+       spanned about 250 um.
+     - Every group lies in one field, five groups of seven in the west and
+       groups of 7, 7, 7 and 8 in the east.
+     - The floorplan check script in CI.
+   * - R11
+     - minor
+     - The plan held that a chain's layers are at least 75 cycles apart, so the
+       hazard guard never binds. The parity preference picked the same chain
+       again after 45 cycles or less. The guard was also stated in two ways
+       that differed by one cycle.
+     - The guard is a readiness term with one statement. A chain's layer starts
+       at least 40 cycles after its previous layer started.
+     - Bench run parity, with the assertion that no word is read while its
+       write-back is in flight.
+   * - R12
+     - minor
+     - At the full rate each chain holds eight pages, so 48 of 51 are in use,
+       not the 42 that the plan gave. The plan also gated a sweep on its new
+       position and a layer on its own positions, two rules that disagree.
+     - 48 is stated as the sustained occupancy and 42 as the occupancy while
+       chains wait for input. One rule remains, a layer starts when its own
+       positions are loaded.
+     - The page-occupancy figure of the scheduling model's run record in runs/.
+
+The review also worked through these and found them sound: the window and
+retirement, L = 25 with the minimum final at E19, read and write-back never
+meeting in one pair at 64 lanes, the page classes (at most 24 of 26 even and 24
+of 25 odd pages in use), the check-store budget of 14 accesses in 15 cycles,
+the SRAM area, the outline and its aspect, the pin counts on M5, the stage
+timing margins at SS, and the 3.02 Gb/s arithmetic.
+
+
+What exists now
+===============
+
+None of the tests and runs that cover these findings has run yet.
+
+=======================================  ==========================================================
+item                                     state
+=======================================  ==========================================================
+bench runs restart, malformed, short,    named in the testbench, waiting for the RTL and for the
+workload, reset, quota and parity        model's vectors in tests/cases
+``make bench32``                         not written yet
+four-state reset simulation              not written yet
+constraints/shift.sdc                    not written yet, full shift timing comes with the first
+                                         full pass
+first placement record in runs/          comes with the first placement (R1 and R9)
+floorplan check script in CI             not written yet
+scheduling model's run record in runs/   not written yet
+=======================================  ==========================================================
+
+This table changes as each of them lands.
