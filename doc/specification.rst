@@ -300,9 +300,9 @@ A staging read of a slot must follow the write of the same row's previous
 update. This binds when a chain's next layer updates the same row, as row 0
 does at the start of every chain, and throughout a chain with T = 0. The
 scheduler therefore requests the staging of a row's records only after the
-check store has written that row's previous records. The write ends a few
-cycles after E26 and the seven staging reads take seven more, so the 40-cycle
-guard leaves room for both.
+check store has written that row's previous records. The seven writes end near
+E27 and the seven staging reads take seven cycles more, so the 40-cycle guard
+leaves only a few cycles for the rest of the staging latency.
 
 
 Scheduling
