@@ -346,9 +346,12 @@ posterior word             decoder read and the word's pending       Cannot meet
                                                                      last write-back.
 posterior word             ingress write and decoder read            Cannot meet. A position is read only after
                                                                      all five of its words are written.
-posterior page             egress read and write-back                The egress reads a retiring page only after
+posterior page             retirement, egress read and free          The egress reads a retiring page only after
                                                                      the last write-back of the layer that
-                                                                     retires it.
+                                                                     retires it, and frees it after reading its
+                                                                     fourth word. No layer touches a retired
+                                                                     page, and a freed page is written again
+                                                                     only by the ingress for a new position.
 free list                  allocation and free in one cycle          A page is never held twice or lost. A
                                                                      position takes the lowest free page of its
                                                                      class. Whether a page freed in a cycle can
