@@ -19,7 +19,7 @@ package twister_pkg;
 
   // CHECK STORE
   localparam int STAGE_BUFFERS = 1;          // staged layers the check store can hold
-  localparam int STAGE_FREE_CYCLES = 6;      // from a staged layer's start until its buffer is free
+  localparam int STAGE_FREE_CYCLES = 2;      // from a staged layer's start to a new request
   localparam int RECORD_SETTLE = 50;         // from a layer's start until its records are written
 
   // PAGE MAPPING

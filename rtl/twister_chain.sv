@@ -1,0 +1,327 @@
+// Block state, page table and next layer of one chain.
+module twister_chain
+  import twister_pkg::*;
+#(
+  parameter int LANES = 64
+) (
+  input  logic                   clk,
+  input  logic                   reset,
+
+  // INGRESS EVENTS
+  input  logic                   position_start,
+  input  logic [5:0]             position_page,
+  input  logic [CONFIG_BITS-1:0] shadow_config,
+  input  logic                   end_of_chain,
+  input  logic                   position_loaded,     // column 4 of the loading position written
+  input  logic                   page_released,
+
+  // SCHEDULER EVENTS
+  input  logic                   selected,
+  input  logic                   advance,             // second cycle after selection
+  input  logic                   started,
+  input  logic [4:0]             room,                // egress descriptors not reserved
+  input  logic                   boundary_any,        // engine idle, every row parity fits
+  input  logic                   boundary_parity,     // row parity that fits the next boundary
+
+  // READINESS
+  output logic                   ready,
+  output logic                   fits,
+  output logic [2:0]             needed,
+  output logic                   guard_open,
+
+  // NEXT LAYER
+  output logic [15:0]            row,
+  output logic [2:0]             lag,                 // sweep minus row
+  output logic [1:0]             row_low,             // row saturated at 2
+  output logic [2:0]             row_mod6,
+  output logic                   pass,
+  output logic                   row_last,
+  output logic [CONFIG_BITS-1:0] working_config,
+  output logic [2:0][5:0]        layer_pages,         // page of position row - k
+  output logic [5:0]             loading_page,
+  output logic                   position_parity,
+
+  // OCCUPANCY
+  output logic [3:0]             held,
+  output logic                   open,
+  output logic                   active
+);
+
+  localparam logic [1:0] BLOCK_IDLE = 2'd0;
+  localparam logic [1:0] BLOCK_LOADING = 2'd1;
+  localparam logic [1:0] BLOCK_FLUSHING = 2'd2;
+
+  logic [1:0]       block_state;
+  logic [15:0]      next_position;
+  logic [15:0]      loaded_count;
+  logic [15:0]      last_position;
+  logic [2:0]       sweep_low;                       // sweep saturated at 6
+  logic             done;
+  logic             pending;
+  logic [5:0]       since_last;                      // cycles since the last layer start
+  logic [5:0]       since_prev;                      // cycles since the one before
+  logic [3:0]       last_record;
+  logic [3:0]       prev_record;
+  logic [3:0]       pending_record;
+  logic [7:0][5:0]  page_table;
+
+  logic             ended;
+  logic             final_update;
+  logic [2:0]       retire_count;
+  logic [2:0]       needed_now;
+  logic             skip;
+  logic             finish;
+  logic [1:0]       block_next;
+  logic [3:0]       held_next;
+  logic [5:0]       since_last_next;
+  logic             guard_soon;
+  logic             settle_ok;
+  logic [3:0]       record_now;
+
+  logic             sweep_end;
+  logic             sweep_full;
+  logic [15:0]      sweep_row;
+  logic [2:0]       sweep_lag;
+  logic [1:0]       sweep_row_low;
+  logic [3:0]       mod6_sum;
+  logic [2:0]       sweep_row_mod6;
+  logic [2:0]       sweep_next_low;
+
+  // DERIVED STATE
+  assign ended = block_state == BLOCK_FLUSHING;
+  assign row_last = ended && row == last_position;
+  assign final_update = lag == 3'd5 && (LANES == 64 || pass);
+  assign skip = ended && row == next_position;
+  assign finish = ended && done && held == 4'd0;
+  assign position_parity = next_position[0];
+  assign record_now = {pass, row_mod6};
+
+  always_comb begin
+    retire_count = 3'd0;
+    if (row_low == 2'd2)
+      retire_count = 3'd1;
+    if (row_last)
+      retire_count = retire_count + 3'(row_low != 2'd0) + 3'd1;
+  end
+
+  assign needed_now = final_update ? retire_count + 3'd1 : 3'd0;
+
+  // PAGE LOOKUPS
+  assign loading_page = page_table[loaded_count[2:0]];
+
+  always_comb begin
+    for (int k = 0; k < 3; k++)
+      layer_pages[k] = page_table[3'(row[2:0] - 3'(k))];
+  end
+
+  // NEXT SWEEP
+  // A sweep t covers rows max(0, t - 5) to min(t, T), and t = row + lag.
+  assign sweep_end = lag == 3'd0 || row_last;
+  assign sweep_full = sweep_low >= 3'd4;
+  assign mod6_sum = 4'(row_mod6) + 4'(lag) + 4'd2;
+
+  always_comb begin
+    if (!sweep_full)
+      sweep_row_mod6 = 3'd0;
+    else if (mod6_sum >= 4'd12)
+      sweep_row_mod6 = 3'(mod6_sum - 4'd12);
+    else if (mod6_sum >= 4'd6)
+      sweep_row_mod6 = 3'(mod6_sum - 4'd6);
+    else
+      sweep_row_mod6 = 3'(mod6_sum);
+  end
+
+  always_comb begin
+    if (sweep_full) begin
+      sweep_row = row + 16'(lag) - 16'd4;
+      sweep_lag = 3'd5;
+    end else begin
+      sweep_row = 16'd0;
+      sweep_lag = sweep_low + 3'd1;
+    end
+  end
+
+  always_comb begin
+    case (sweep_low)
+      3'd5: sweep_row_low = 2'd1;
+      3'd6: sweep_row_low = 2'd2;
+      default: sweep_row_low = 2'd0;
+    endcase
+  end
+
+  assign sweep_next_low = sweep_low == 3'd6 ? 3'd6 : sweep_low + 3'd1;
+
+  // BLOCK STATE
+  always_comb begin
+    block_next = block_state;
+    if (position_start && block_state == BLOCK_IDLE)
+      block_next = BLOCK_LOADING;
+    if (end_of_chain)
+      block_next = BLOCK_FLUSHING;
+    if (finish)
+      block_next = BLOCK_IDLE;
+  end
+
+  assign held_next = held + 4'(position_start) - 4'(page_released);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      block_state <= BLOCK_IDLE;
+      held <= 4'd0;
+      open <= 1'b0;
+      active <= 1'b0;
+    end else begin
+      block_state <= block_next;
+      held <= held_next;
+      open <= block_next != BLOCK_FLUSHING && held_next < 4'(CHAIN_PAGES);
+      active <= block_next == BLOCK_LOADING;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (position_start && block_state == BLOCK_IDLE)
+      working_config <= shadow_config;
+  end
+
+  always_ff @(posedge clk) begin
+    if (position_start)
+      page_table[next_position[2:0]] <= position_page;
+  end
+
+  // POSITIONS
+  always_ff @(posedge clk) begin
+    if (reset || finish) begin
+      next_position <= 16'd0;
+      loaded_count <= 16'd0;
+    end else begin
+      if (position_start)
+        next_position <= next_position + 16'd1;
+      if (position_loaded)
+        loaded_count <= loaded_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (end_of_chain)
+      last_position <= next_position - 16'd1;
+  end
+
+  // LAYER SEQUENCE
+  // The selected layer's state stays in place for the prepare cycle and moves
+  // on with advance. A candidate row past the end of the chain skips to the
+  // next sweep.
+  always_ff @(posedge clk) begin
+    if (reset || finish) begin
+      row <= 16'd0;
+      lag <= 3'd0;
+      row_low <= 2'd0;
+      row_mod6 <= 3'd0;
+      sweep_low <= 3'd0;
+      pass <= 1'b0;
+      done <= 1'b0;
+    end else if (advance && LANES == 32 && !pass) begin
+      pass <= 1'b1;
+    end else if (advance) begin
+      pass <= 1'b0;
+      if (final_update && row_last)
+        done <= 1'b1;
+      if (sweep_end) begin
+        row <= sweep_row;
+        lag <= sweep_lag;
+        row_low <= sweep_row_low;
+        row_mod6 <= sweep_row_mod6;
+        sweep_low <= sweep_next_low;
+      end else begin
+        row <= row + 16'd1;
+        lag <= lag - 3'd1;
+        row_low <= row_low == 2'd2 ? 2'd2 : row_low + 2'd1;
+        row_mod6 <= row_mod6 == 3'd5 ? 3'd0 : row_mod6 + 3'd1;
+      end
+    end else if (skip) begin
+      row <= sweep_row;
+      lag <= sweep_lag;
+      row_low <= sweep_row_low;
+      row_mod6 <= sweep_row_mod6;
+      sweep_low <= sweep_next_low;
+    end
+  end
+
+  // LAYER HISTORY
+  assign since_last_next = started ? 6'd1 : (since_last == 6'd63 ? 6'd63 : since_last + 6'd1);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending <= 1'b0;
+      since_last <= 6'd63;
+      since_prev <= 6'd63;
+      guard_open <= 1'b1;
+      last_record <= 4'd0;
+      prev_record <= 4'd0;
+      pending_record <= 4'd0;
+    end else begin
+      if (selected)
+        pending <= 1'b1;
+      else if (started)
+        pending <= 1'b0;
+      if (advance)
+        pending_record <= record_now;
+      since_last <= since_last_next;
+      guard_open <= since_last_next >= 6'(GUARD_CYCLES);
+      if (started) begin
+        since_prev <= since_last == 6'd63 ? 6'd63 : since_last + 6'd1;
+        last_record <= pending_record;
+        prev_record <= last_record;
+      end else if (since_prev != 6'd63) begin
+        since_prev <= since_prev + 6'd1;
+      end
+    end
+  end
+
+  // READINESS
+  // The guard is judged one layer ahead here and exactly at the boundary.
+  assign guard_soon = since_last >= 6'(GUARD_CYCLES - SLOTS);
+
+  always_comb begin
+    settle_ok = 1'b1;
+    if (lag != 3'd0 && record_now == last_record && since_last < 6'(RECORD_SETTLE))
+      settle_ok = 1'b0;
+    if (lag != 3'd0 && record_now == prev_record && since_prev < 6'(RECORD_SETTLE))
+      settle_ok = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ready <= 1'b0;
+      fits <= 1'b0;
+      needed <= 3'd0;
+    end else begin
+      ready <= block_state != BLOCK_IDLE && !done && !pending && !selected && !skip
+               && loaded_count != row && guard_soon && settle_ok && 5'(needed_now) <= room;
+      fits <= boundary_any || row[0] == boundary_parity;
+      needed <= needed_now;
+    end
+  end
+
+  // CHECKS
+  // Checks start once a reset has been seen, as state before it is arbitrary.
+  logic checking;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checking <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && !reset) begin
+      assert (!position_start || open)
+        else $error("position start for a chain that is not open");
+      assert (!end_of_chain || block_state == BLOCK_LOADING)
+        else $error("end of chain without a loading block");
+      assert (!started || since_last >= 6'(GUARD_CYCLES))
+        else $error("layer started inside the hazard guard");
+      assert (!page_released || held != 4'd0)
+        else $error("page released by a chain that holds none");
+    end
+  end
+
+endmodule

@@ -1,0 +1,137 @@
+// Retirement descriptors of issued last updates, sent after their last write-back.
+module twister_retire_queue
+  import twister_pkg::*;
+(
+  input  logic             clk,
+  input  logic             reset,
+
+  // LAYERS
+  input  logic             push,
+  input  logic [2:0]       push_chain,
+  input  logic [15:0]      push_row,
+  input  logic [2:0]       push_mask,        // bit k retires position row - 2 + k
+  input  logic [2:0][5:0]  push_pages,       // page of position row - 2 + k
+  input  logic             written,          // the oldest pushed layer has written back
+
+  // DESCRIPTORS
+  output logic             retire_valid,
+  input  logic             retire_ready,
+  output logic             retire_kind,
+  output logic [2:0]       retire_chain,
+  output logic [15:0]      retire_index,
+  output logic [5:0]       retire_page,
+  output logic             sent
+);
+
+  localparam int DEPTH = 4;
+
+  logic [DEPTH-1:0][2:0]       entry_chain;
+  logic [DEPTH-1:0][15:0]      entry_row;
+  logic [DEPTH-1:0][2:0]       entry_mask;
+  logic [DEPTH-1:0][2:0][5:0]  entry_pages;
+  logic [1:0]                  write_pointer;
+  logic [1:0]                  read_pointer;
+  logic [2:0]                  count;
+  logic [2:0]                  credit;           // pushed layers whose write-back is done
+
+  logic [2:0]                  current_chain;
+  logic [15:0]                 current_row;
+  logic [2:0]                  current_mask;     // positions still to send
+  logic [2:0][5:0]             current_pages;
+
+  logic                        output_free;
+  logic                        send_position;
+  logic                        send_status;
+  logic [1:0]                  position;
+
+  assign output_free = !retire_valid || retire_ready;
+  assign send_position = output_free && current_mask != 3'd0;
+  assign send_status = output_free && current_mask == 3'd0 && credit != 3'd0;
+  assign sent = retire_valid && retire_ready;
+
+  always_comb begin
+    position = 2'd2;
+    if (current_mask[1])
+      position = 2'd1;
+    if (current_mask[0])
+      position = 2'd0;
+  end
+
+  // QUEUE
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry_chain[write_pointer] <= push_chain;
+      entry_row[write_pointer] <= push_row;
+      entry_mask[write_pointer] <= push_mask;
+      entry_pages[write_pointer] <= push_pages;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= 2'd0;
+      read_pointer <= 2'd0;
+      count <= 3'd0;
+      credit <= 3'd0;
+    end else begin
+      if (push)
+        write_pointer <= write_pointer + 2'd1;
+      if (send_status)
+        read_pointer <= read_pointer + 2'd1;
+      count <= count + 3'(push) - 3'(send_status);
+      credit <= credit + 3'(written) - 3'(send_status);
+    end
+  end
+
+  // DESCRIPTOR OUTPUT
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      retire_valid <= 1'b0;
+      current_mask <= 3'd0;
+    end else if (send_position) begin
+      retire_valid <= 1'b1;
+      current_mask[position] <= 1'b0;
+    end else if (send_status) begin
+      retire_valid <= 1'b1;
+      current_mask <= entry_mask[read_pointer];
+    end else if (output_free) begin
+      retire_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send_position) begin
+      retire_kind <= 1'b1;
+      retire_chain <= current_chain;
+      retire_index <= current_row + 16'(position) - 16'd2;
+      retire_page <= current_pages[position];
+    end else if (send_status) begin
+      retire_kind <= 1'b0;
+      retire_chain <= entry_chain[read_pointer];
+      retire_index <= entry_row[read_pointer];
+      retire_page <= 6'd0;
+      current_chain <= entry_chain[read_pointer];
+      current_row <= entry_row[read_pointer];
+      current_pages <= entry_pages[read_pointer];
+    end
+  end
+
+  // CHECKS
+  // Checks start once a reset has been seen, as state before it is arbitrary.
+  logic checking;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checking <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && !reset) begin
+      assert (!push || count < 3'(DEPTH) || send_status)
+        else $error("retire queue overflow");
+      assert (!written || credit < count)
+        else $error("write-back marker without a retiring layer");
+    end
+  end
+
+endmodule

@@ -1,0 +1,812 @@
+// Chain scheduler: layer selection, issue, bank use and retirement.
+module twister_scheduler
+  import twister_pkg::*;
+#(
+  parameter int LANES = 64
+) (
+  input  logic                               clk,
+  input  logic                               reset,
+
+  // INGRESS
+  input  logic [CHAINS-1:0][CONFIG_BITS-1:0] shadow_config,
+  output logic [CHAINS-1:0]                  chain_open,
+  output logic [CHAINS-1:0]                  chain_active,
+  input  logic                               position_start,
+  input  logic [2:0]                         position_chain,
+  input  logic                               end_of_chain,
+  input  logic [2:0]                         end_chain,
+  input  logic                               word_valid,
+  output logic                               word_ready,
+  input  logic [2:0]                         word_chain,
+  input  logic [2:0]                         word_column,
+  input  logic [WORD_BITS-1:0]               word_data,
+
+  // ISSUE
+  output logic                               issue_valid,
+  output logic                               issue_zero,
+  output logic                               issue_pair,
+  output logic [5:0]                         issue_shift,
+  output logic [3:0]                         issue_slot,
+  output logic                               issue_first,
+  output logic                               issue_final,
+  output logic [1:0]                         issue_offset,
+  output logic [5:0]                         issue_record,
+  output logic                               issue_pass,
+
+  // STAGING
+  output logic                               stage_valid,
+  output logic [5:0]                         stage_record,
+  output logic                               stage_pass,
+  input  logic                               stage_done,
+
+  // BANKS
+  output logic [3:0]                         bank_read_valid,
+  output logic [1:0][5:0]                    pair_read_address,
+  output logic [3:0]                         bank_writeback_valid,
+  output logic [1:0][5:0]                    pair_writeback_address,
+  output logic [3:0]                         bank_ingress_valid,
+  output logic [5:0]                         ingress_address,
+  output logic [WORD_BITS-1:0]               ingress_word,
+  output logic [3:0]                         bank_egress_valid,
+  output logic [5:0]                         egress_address,
+
+  // EGRESS
+  output logic                               retire_valid,
+  input  logic                               retire_ready,
+  output logic                               retire_kind,
+  output logic [2:0]                         retire_chain,
+  output logic [15:0]                        retire_index,
+  output logic [5:0]                         retire_page,
+  input  logic [3:0]                         egress_room,
+  input  logic                               egress_read_valid,
+  output logic                               egress_read_ready,
+  input  logic [5:0]                         egress_read_page,
+  input  logic [1:0]                         egress_read_column,
+  output logic                               egress_word_valid,
+  output logic                               egress_word_pair,
+  input  logic                               page_free_valid,
+  input  logic [5:0]                         page_free
+);
+
+  // CYCLE PARITY
+  logic parity;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      parity <= 1'b0;
+    else
+      parity <= ~parity;
+  end
+
+  // CHAINS
+  logic [CHAINS-1:0]                  chain_ready;
+  logic [CHAINS-1:0]                  chain_fits;
+  logic [CHAINS-1:0][2:0]             chain_needed;
+  logic [CHAINS-1:0]                  chain_guard_open;
+  logic [CHAINS-1:0][15:0]            chain_row;
+  logic [CHAINS-1:0][2:0]             chain_lag;
+  logic [CHAINS-1:0][1:0]             chain_row_low;
+  logic [CHAINS-1:0][2:0]             chain_row_mod6;
+  logic [CHAINS-1:0]                  chain_pass;
+  logic [CHAINS-1:0]                  chain_row_last;
+  logic [CHAINS-1:0][CONFIG_BITS-1:0] chain_config;
+  logic [CHAINS-1:0][2:0][5:0]        chain_pages;
+  logic [CHAINS-1:0][5:0]             chain_loading_page;
+  logic [CHAINS-1:0]                  chain_position_parity;
+  logic [CHAINS-1:0][3:0]             chain_held;
+  logic [CHAINS-1:0]                  chain_selected;
+  logic [CHAINS-1:0]                  chain_advance;
+  logic [CHAINS-1:0]                  chain_started;
+  logic [CHAINS-1:0]                  chain_loaded;
+  logic [CHAINS-1:0]                  chain_released;
+
+  logic [5:0]                         allocated_page;
+  logic                               page_released;
+  logic [2:0]                         released_chain;
+  logic [5:0]                         free_count;
+  logic [4:0]                         room_free;
+  logic                               boundary_any;
+  logic                               boundary_parity;
+
+  for (genvar c = 0; c < CHAINS; c++) begin : chain
+    twister_chain #(
+      .LANES (LANES)
+    ) u_chain (
+      .clk             (clk),
+      .reset           (reset),
+      .position_start  (position_start && position_chain == 3'(c)),
+      .position_page   (allocated_page),
+      .shadow_config   (shadow_config[c]),
+      .end_of_chain    (end_of_chain && end_chain == 3'(c)),
+      .position_loaded (chain_loaded[c]),
+      .page_released   (chain_released[c]),
+      .selected        (chain_selected[c]),
+      .advance         (chain_advance[c]),
+      .started         (chain_started[c]),
+      .room            (room_free),
+      .boundary_any    (boundary_any),
+      .boundary_parity (boundary_parity),
+      .ready           (chain_ready[c]),
+      .fits            (chain_fits[c]),
+      .needed          (chain_needed[c]),
+      .guard_open      (chain_guard_open[c]),
+      .row             (chain_row[c]),
+      .lag             (chain_lag[c]),
+      .row_low         (chain_row_low[c]),
+      .row_mod6        (chain_row_mod6[c]),
+      .pass            (chain_pass[c]),
+      .row_last        (chain_row_last[c]),
+      .working_config  (chain_config[c]),
+      .layer_pages     (chain_pages[c]),
+      .loading_page    (chain_loading_page[c]),
+      .position_parity (chain_position_parity[c]),
+      .held            (chain_held[c]),
+      .open            (chain_open[c]),
+      .active          (chain_active[c])
+    );
+
+    assign chain_released[c] = page_released && released_chain == 3'(c);
+  end
+
+  // FREE LIST
+  twister_free_list u_free_list (
+    .clk            (clk),
+    .reset          (reset),
+    .allocate       (position_start),
+    .allocate_class (chain_position_parity[position_chain]),
+    .allocate_chain (position_chain),
+    .allocated_page (allocated_page),
+    .release_valid  (page_free_valid),
+    .release_page   (page_free),
+    .released       (page_released),
+    .released_chain (released_chain),
+    .free_count     (free_count)
+  );
+
+  // SELECTION
+  // Round robin from the chain after the last one selected, preferring a
+  // chain whose row parity fits the next boundary.
+  logic        preparing_first;        // header being captured
+  logic        preparing_second;       // program being built
+  logic        prepared;
+  logic        start;
+  logic        select_allowed;
+  logic        select;
+  logic [2:0]  select_chain;
+  logic [2:0]  last_chain;
+  logic        found_fit;
+  logic        found_any;
+  logic [2:0]  fit_chain;
+  logic [2:0]  any_chain;
+
+  always_comb begin
+    found_fit = 1'b0;
+    found_any = 1'b0;
+    fit_chain = 3'd0;
+    any_chain = 3'd0;
+    for (int step = 1; step <= CHAINS; step++) begin
+      automatic int candidate = (int'(last_chain) + step) % CHAINS;
+      if (chain_ready[candidate] && chain_fits[candidate] && !found_fit) begin
+        found_fit = 1'b1;
+        fit_chain = 3'(candidate);
+      end
+      if (chain_ready[candidate] && !found_any) begin
+        found_any = 1'b1;
+        any_chain = 3'(candidate);
+      end
+    end
+  end
+
+  assign select_allowed = !preparing_first && !preparing_second && (!prepared || start);
+  assign select = select_allowed && found_any;
+  assign select_chain = found_fit ? fit_chain : any_chain;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      last_chain <= 3'(CHAINS - 1);
+    else if (select)
+      last_chain <= select_chain;
+  end
+
+  for (genvar c = 0; c < CHAINS; c++) begin : chain_events
+    assign chain_selected[c] = select && select_chain == 3'(c);
+  end
+
+  // HEADER CAPTURE
+  logic [2:0]             header_chain;
+  logic [15:0]            header_row;
+  logic [2:0]             header_lag;
+  logic [1:0]             header_row_low;
+  logic                   header_pass;
+  logic                   header_row_last;
+  logic                   header_first;
+  logic                   header_final;
+  logic                   header_retiring;
+  logic [5:0]             header_record;
+  logic [CONFIG_BITS-1:0] header_config;
+
+  assign header_row = chain_row[header_chain];
+  assign header_lag = chain_lag[header_chain];
+  assign header_row_low = chain_row_low[header_chain];
+  assign header_pass = chain_pass[header_chain];
+  assign header_row_last = chain_row_last[header_chain];
+  assign header_config = chain_config[header_chain];
+  assign header_first = header_lag == 3'd0;
+  assign header_final = header_lag == 3'd5;
+  assign header_retiring = header_final && (LANES == 64 || header_pass);
+  assign header_record = 6'(header_chain) * 6'd6 + 6'(chain_row_mod6[header_chain]);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      preparing_first <= 1'b0;
+      preparing_second <= 1'b0;
+    end else begin
+      preparing_first <= select;
+      preparing_second <= preparing_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (select)
+      header_chain <= select_chain;
+  end
+
+  for (genvar c = 0; c < CHAINS; c++) begin : chain_advances
+    assign chain_advance[c] = preparing_first && header_chain == 3'(c);
+  end
+
+  // NEXT LAYER
+  logic [2:0]             next_chain;
+  logic [15:0]            next_row;
+  logic                   next_first;
+  logic                   next_final;
+  logic                   next_retiring;
+  logic                   next_pass;
+  logic [1:0]             next_offset;
+  logic [5:0]             next_record;
+  logic [2:0]             next_retire_mask;
+  logic [2:0]             next_zero;
+  logic [2:0][5:0]        next_pages;
+  logic [89:0]            next_shifts;
+
+  always_ff @(posedge clk) begin
+    if (preparing_first) begin
+      next_chain <= header_chain;
+      next_row <= header_row;
+      next_first <= header_first;
+      next_final <= header_final;
+      next_retiring <= header_retiring;
+      next_pass <= header_pass;
+      next_offset <= header_config[91:90];
+      next_record <= header_record;
+      next_retire_mask <= {header_row_last, header_row_last && header_row_low != 2'd0, header_row_low == 2'd2};
+      next_zero <= {header_row_low != 2'd2, header_row_low == 2'd0, 1'b0};
+      next_pages <= chain_pages[header_chain];
+      next_shifts <= header_config[89:0];
+    end
+  end
+
+  // PROGRAM
+  // Slot e touches coupling index e / 5. Its block column follows the
+  // majority and minority lists of the row's parity.
+  localparam logic [14:0][2:0] EVEN_COLUMNS = {3'd2, 3'd4, 3'd1, 3'd3, 3'd0, 3'd4, 3'd1, 3'd3, 3'd0, 3'd2, 3'd2, 3'd4, 3'd1, 3'd3, 3'd0};
+  localparam logic [14:0][2:0] ODD_COLUMNS  = {3'd4, 3'd1, 3'd3, 3'd0, 3'd2, 3'd2, 3'd4, 3'd1, 3'd3, 3'd0, 3'd4, 3'd1, 3'd3, 3'd0, 3'd2};
+
+  logic [SLOTS-1:0]       program_zero;
+  logic [SLOTS-1:0][1:0]  program_bank;
+  logic [SLOTS-1:0][5:0]  program_address;
+  logic [SLOTS-1:0][5:0]  program_shift;
+
+  always_ff @(posedge clk) begin
+    if (preparing_second) begin
+      for (int e = 0; e < SLOTS; e++) begin
+        automatic int k = e / 5;
+        automatic logic [2:0] column = next_row[0] ? ODD_COLUMNS[e] : EVEN_COLUMNS[e];
+        automatic int field = 5 * k + int'(column);
+        program_zero[e] <= next_zero[k];
+        program_bank[e] <= word_bank(next_pages[k], column);
+        program_address[e] <= word_address(next_pages[k], column);
+        program_shift[e] <= next_shifts[6 * field +: 6];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      prepared <= 1'b0;
+    else if (preparing_second)
+      prepared <= 1'b1;
+    else if (start)
+      prepared <= 1'b0;
+  end
+
+  // STAGING
+  // A staged layer's buffer takes a new request STAGE_FREE_CYCLES after the
+  // layer starts. The check store drops stage_done after a request, so
+  // stage_done is ignored in the two cycles that follow one.
+  logic                            stage_wanted;
+  logic                            staged;
+  logic                            stage_request;
+  logic                            stage_full;
+  logic                            stage_recent;
+  logic [1:0]                      stage_count;
+  logic [STAGE_FREE_CYCLES-2:0]    stage_release;
+  logic                            stage_freed;
+  logic                            stage_clear;
+
+  assign stage_freed = stage_release[STAGE_FREE_CYCLES-2];
+  assign stage_full = stage_count - 2'(stage_freed) == 2'(STAGE_BUFFERS);
+  assign stage_request = !stage_full && ((preparing_first && !header_first) || stage_wanted);
+  assign stage_clear = stage_done && !stage_valid && !stage_recent;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_valid <= 1'b0;
+      stage_recent <= 1'b0;
+      stage_wanted <= 1'b0;
+      staged <= 1'b0;
+      stage_count <= 2'd0;
+      stage_release <= '0;
+    end else begin
+      stage_valid <= stage_request;
+      stage_recent <= stage_valid;
+      if (preparing_first)
+        stage_wanted <= !header_first && stage_full;
+      else if (stage_request)
+        stage_wanted <= 1'b0;
+      if (stage_request)
+        staged <= 1'b1;
+      else if (start)
+        staged <= 1'b0;
+      stage_count <= stage_count + 2'(stage_request) - 2'(stage_freed);
+      stage_release[0] <= start && !next_first;
+      for (int i = 1; i < STAGE_FREE_CYCLES - 1; i++)
+        stage_release[i] <= stage_release[i-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (preparing_first) begin
+      stage_record <= header_record;
+      stage_pass <= header_pass;
+    end else if (stage_request) begin
+      stage_record <= next_record;
+      stage_pass <= next_pass;
+    end
+  end
+
+  // BOUNDARY
+  // The only decision at the boundary is this start. Slot 0 goes to the
+  // banks in the same cycle, which has the parity of its row.
+  logic                   running;
+  logic [3:0]             slot_index;
+  logic                   current_first;
+  logic                   current_final;
+  logic                   current_retiring;
+  logic                   current_pass;
+  logic                   current_row_parity;
+  logic [1:0]             current_offset;
+  logic [5:0]             current_record;
+  logic [SLOTS-1:0]       current_zero;
+  logic [SLOTS-1:0][1:0]  current_bank;
+  logic [SLOTS-1:0][5:0]  current_address;
+  logic [SLOTS-1:0][5:0]  current_shift;
+
+  assign start = !running && prepared && parity == next_row[0] && chain_guard_open[next_chain]
+                 && (next_first || (staged && stage_clear));
+
+  for (genvar c = 0; c < CHAINS; c++) begin : chain_starts
+    assign chain_started[c] = start && next_chain == 3'(c);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      running <= 1'b0;
+      slot_index <= 4'd0;
+    end else if (start) begin
+      running <= 1'b1;
+      slot_index <= 4'd1;
+    end else if (running) begin
+      running <= slot_index != 4'(SLOTS - 1);
+      slot_index <= slot_index + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      current_first <= next_first;
+      current_final <= next_final;
+      current_retiring <= next_retiring;
+      current_pass <= next_pass;
+      current_row_parity <= next_row[0];
+      current_offset <= next_offset;
+      current_record <= next_record;
+      current_zero <= program_zero;
+      current_bank <= program_bank;
+      current_address <= program_address;
+      current_shift <= program_shift;
+    end
+  end
+
+  // The next boundary fits the row parity opposite to the layer that will
+  // then be running, because a layer is 15 cycles long.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      boundary_any <= 1'b1;
+      boundary_parity <= 1'b0;
+    end else begin
+      boundary_any <= !prepared && !running && !start;
+      boundary_parity <= prepared ? !next_row[0] : !current_row_parity;
+    end
+  end
+
+  // SLOT
+  logic        slot_valid;
+  logic        slot_zero;
+  logic [1:0]  slot_bank;
+  logic [5:0]  slot_address;
+  logic [5:0]  slot_shift;
+  logic [3:0]  slot_number;
+  logic        slot_first;
+  logic        slot_final;
+  logic        slot_pass;
+  logic [1:0]  slot_offset;
+  logic [5:0]  slot_record;
+  logic        slot_marker;          // last slot of a retiring layer
+
+  always_comb begin
+    if (start) begin
+      slot_valid = 1'b1;
+      slot_zero = program_zero[0];
+      slot_bank = program_bank[0];
+      slot_address = program_address[0];
+      slot_shift = program_shift[0];
+      slot_number = 4'd0;
+      slot_first = next_first;
+      slot_final = next_final;
+      slot_pass = next_pass;
+      slot_offset = next_offset;
+      slot_record = next_record;
+      slot_marker = 1'b0;
+    end else begin
+      slot_valid = running;
+      slot_zero = current_zero[slot_index];
+      slot_bank = current_bank[slot_index];
+      slot_address = current_address[slot_index];
+      slot_shift = current_shift[slot_index];
+      slot_number = slot_index;
+      slot_first = current_first;
+      slot_final = current_final;
+      slot_pass = current_pass;
+      slot_offset = current_offset;
+      slot_record = current_record;
+      slot_marker = running && current_retiring && slot_index == 4'(SLOTS - 1);
+    end
+  end
+
+  // WRITE-BACK DELAY
+  // Each slot's bank and address return after WRITE_LATENCY cycles as its
+  // write-back. The same line is the scoreboard of words in flight.
+  logic [WRITE_LATENCY-1:0]       delay_valid;
+  logic [WRITE_LATENCY-1:0]       delay_marker;
+  logic [WRITE_LATENCY-1:0][1:0]  delay_bank;
+  logic [WRITE_LATENCY-1:0][5:0]  delay_address;
+  logic                           read_now;
+  logic                           writeback_now;
+  logic [1:0]                     writeback_bank;
+
+  assign read_now = slot_valid && !slot_zero;
+  assign writeback_now = delay_valid[WRITE_LATENCY-1];
+  assign writeback_bank = delay_bank[WRITE_LATENCY-1];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      delay_valid <= '0;
+      delay_marker <= '0;
+    end else begin
+      delay_valid <= {delay_valid[WRITE_LATENCY-2:0], read_now};
+      delay_marker <= {delay_marker[WRITE_LATENCY-2:0], slot_marker};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    delay_bank <= {delay_bank[WRITE_LATENCY-2:0], slot_bank};
+    delay_address <= {delay_address[WRITE_LATENCY-2:0], slot_address};
+  end
+
+  // INGRESS WORDS
+  logic        ingress_hold;
+  logic        ingress_request;
+  logic [2:0]  ingress_chain;
+  logic [2:0]  ingress_column;
+  logic [1:0]  ingress_bank;
+  logic [5:0]  ingress_request_address;
+  logic        ingress_grant;
+  logic        ingress_accept;
+  logic [5:0]  ingress_page;
+
+  assign ingress_accept = word_valid && word_ready;
+  assign ingress_page = chain_loading_page[ingress_chain];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ingress_hold <= 1'b0;
+      ingress_request <= 1'b0;
+      word_ready <= 1'b0;
+    end else begin
+      if (ingress_accept)
+        ingress_hold <= 1'b1;
+      else if (ingress_grant)
+        ingress_hold <= 1'b0;
+      if (ingress_grant)
+        ingress_request <= 1'b0;
+      else if (ingress_hold)
+        ingress_request <= 1'b1;
+      word_ready <= ingress_grant || (!ingress_hold && !ingress_accept);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ingress_accept) begin
+      ingress_word <= word_data;
+      ingress_chain <= word_chain;
+      ingress_column <= word_column;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ingress_hold && !ingress_request) begin
+      ingress_bank <= word_bank(ingress_page, ingress_column);
+      ingress_request_address <= word_address(ingress_page, ingress_column);
+    end
+  end
+
+  for (genvar c = 0; c < CHAINS; c++) begin : chain_loads
+    always_ff @(posedge clk) begin
+      if (reset)
+        chain_loaded[c] <= 1'b0;
+      else
+        chain_loaded[c] <= ingress_grant && ingress_column == 3'd4 && ingress_chain == 3'(c);
+    end
+  end
+
+  // EGRESS READS
+  logic        egress_hold;
+  logic        egress_request;
+  logic [5:0]  egress_page;
+  logic [1:0]  egress_column;
+  logic [1:0]  egress_bank;
+  logic [5:0]  egress_request_address;
+  logic        egress_grant;
+  logic        egress_accept;
+  logic [3:0]  egress_return;
+  logic [3:0]  egress_return_pair;
+
+  assign egress_accept = egress_read_valid && egress_read_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      egress_hold <= 1'b0;
+      egress_request <= 1'b0;
+      egress_read_ready <= 1'b0;
+    end else begin
+      if (egress_accept)
+        egress_hold <= 1'b1;
+      else if (egress_grant)
+        egress_hold <= 1'b0;
+      if (egress_grant)
+        egress_request <= 1'b0;
+      else if (egress_hold)
+        egress_request <= 1'b1;
+      egress_read_ready <= egress_grant || (!egress_hold && !egress_accept);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (egress_accept) begin
+      egress_page <= egress_read_page;
+      egress_column <= egress_read_column;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (egress_hold && !egress_request) begin
+      egress_bank <= word_bank(egress_page, {1'b0, egress_column});
+      egress_request_address <= word_address(egress_page, {1'b0, egress_column});
+    end
+  end
+
+  // The word reaches the read buses four cycles after its grant.
+  always_ff @(posedge clk) begin
+    if (reset)
+      egress_return <= '0;
+    else
+      egress_return <= {egress_return[2:0], egress_grant};
+  end
+
+  always_ff @(posedge clk)
+    egress_return_pair <= {egress_return_pair[2:0], egress_bank[1]};
+
+  assign egress_word_valid = egress_return[3];
+  assign egress_word_pair = egress_return_pair[3];
+
+  // BANK ARBITRATION
+  // The decoder read and the write-back own their banks. The ingress takes
+  // any other bank, then the egress any bank left in a pair with no decoder read.
+  logic [3:0] bank_busy;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++)
+      bank_busy[b] = (read_now && slot_bank == 2'(b)) || (writeback_now && writeback_bank == 2'(b));
+  end
+
+  assign ingress_grant = ingress_request && !bank_busy[ingress_bank];
+  assign egress_grant = egress_request && !bank_busy[egress_bank]
+                        && !(ingress_grant && ingress_bank == egress_bank)
+                        && !(read_now && slot_bank[1] == egress_bank[1]);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bank_read_valid <= 4'd0;
+      bank_writeback_valid <= 4'd0;
+      bank_ingress_valid <= 4'd0;
+      bank_egress_valid <= 4'd0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        bank_read_valid[b] <= read_now && slot_bank == 2'(b);
+        bank_writeback_valid[b] <= writeback_now && writeback_bank == 2'(b);
+        bank_ingress_valid[b] <= ingress_grant && ingress_bank == 2'(b);
+        bank_egress_valid[b] <= egress_grant && egress_bank == 2'(b);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_now)
+      pair_read_address[slot_bank[1]] <= slot_address;
+    if (writeback_now)
+      pair_writeback_address[writeback_bank[1]] <= delay_address[WRITE_LATENCY-1];
+    if (ingress_grant)
+      ingress_address <= ingress_request_address;
+    if (egress_grant)
+      egress_address <= egress_request_address;
+  end
+
+  // ISSUE BUNDLE
+  // One register stage matches the bank command registers, the next drives
+  // the lanes in the cycle of the read edge.
+  logic        early_valid;
+  logic        early_zero;
+  logic        early_pair;
+  logic [5:0]  early_shift;
+  logic [3:0]  early_slot;
+  logic        early_first;
+  logic        early_final;
+  logic [1:0]  early_offset;
+  logic [5:0]  early_record;
+  logic        early_pass;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      early_valid <= 1'b0;
+      early_zero <= 1'b0;
+      early_pair <= 1'b0;
+      early_shift <= 6'd0;
+      early_slot <= 4'd0;
+      early_first <= 1'b0;
+      early_final <= 1'b0;
+      early_offset <= 2'd0;
+      early_record <= 6'd0;
+      early_pass <= 1'b0;
+      issue_valid <= 1'b0;
+      issue_zero <= 1'b0;
+      issue_pair <= 1'b0;
+      issue_shift <= 6'd0;
+      issue_slot <= 4'd0;
+      issue_first <= 1'b0;
+      issue_final <= 1'b0;
+      issue_offset <= 2'd0;
+      issue_record <= 6'd0;
+      issue_pass <= 1'b0;
+    end else begin
+      early_valid <= slot_valid;
+      early_zero <= slot_zero;
+      early_pair <= parity;
+      early_shift <= slot_shift;
+      early_slot <= slot_number;
+      early_first <= slot_first;
+      early_final <= slot_final;
+      early_offset <= slot_offset;
+      early_record <= slot_record;
+      early_pass <= slot_pass;
+      issue_valid <= early_valid;
+      issue_zero <= early_zero;
+      issue_pair <= early_pair;
+      issue_shift <= early_shift;
+      issue_slot <= early_slot;
+      issue_first <= early_first;
+      issue_final <= early_final;
+      issue_offset <= early_offset;
+      issue_record <= early_record;
+      issue_pass <= early_pass;
+    end
+  end
+
+  // RETIREMENT
+  logic retire_sent;
+
+  twister_retire_queue u_retire_queue (
+    .clk          (clk),
+    .reset        (reset),
+    .push         (start && next_retiring),
+    .push_chain   (next_chain),
+    .push_row     (next_row),
+    .push_mask    (next_retire_mask),
+    .push_pages   ({next_pages[0], next_pages[1], next_pages[2]}),
+    .written      (delay_marker[WRITE_LATENCY-1]),
+    .retire_valid (retire_valid),
+    .retire_ready (retire_ready),
+    .retire_kind  (retire_kind),
+    .retire_chain (retire_chain),
+    .retire_index (retire_index),
+    .retire_page  (retire_page),
+    .sent         (retire_sent)
+  );
+
+  // EGRESS ROOM
+  // Room is reserved when a layer is selected and returned two cycles after
+  // each descriptor is taken, by which time egress_room has counted it.
+  logic [4:0] reserved;
+  logic [1:0] sent_delay;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reserved <= 5'd0;
+      sent_delay <= 2'd0;
+      room_free <= 5'd0;
+    end else begin
+      sent_delay <= {sent_delay[0], retire_sent};
+      reserved <= reserved + (select ? 5'(chain_needed[select_chain]) : 5'd0) - 5'(sent_delay[1]);
+      room_free <= 5'(egress_room) > reserved ? 5'(egress_room) - reserved : 5'd0;
+    end
+  end
+
+  // CHECKS
+  // Checks start once a reset has been seen, as state before it is arbitrary.
+  logic checking;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checking <= 1'b1;
+  end
+
+  logic [6:0] pages_held;
+
+  always_comb begin
+    pages_held = 7'(free_count);
+    for (int c = 0; c < CHAINS; c++)
+      pages_held = pages_held + 7'(chain_held[c]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && !reset) begin
+      assert (pages_held == 7'(PAGES))
+        else $error("free list and page tables do not account for every page");
+      assert (!read_now || slot_bank[1] == parity)
+        else $error("read outside its pair's parity");
+      assert (!writeback_now || writeback_bank[1] != parity)
+        else $error("write-back in the pair being read");
+      assert (reserved <= 5'd16)
+        else $error("egress room over-reserved");
+      for (int i = 0; i < WRITE_LATENCY; i++) begin
+        assert (!(read_now && delay_valid[i] && delay_bank[i] == slot_bank && delay_address[i] == slot_address))
+          else $error("read of a word whose write-back is in flight");
+        assert (!(egress_grant && delay_valid[i] && delay_bank[i] == egress_bank && delay_address[i] == egress_request_address))
+          else $error("egress read of a word whose write-back is in flight");
+        assert (!(ingress_grant && delay_valid[i] && delay_bank[i] == ingress_bank && delay_address[i] == ingress_request_address))
+          else $error("ingress write over a word whose write-back is in flight");
+      end
+    end
+  end
+
+endmodule
