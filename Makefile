@@ -1,0 +1,132 @@
+FLOW_HOME ?= /opt/orfs/flow
+BUILD_DIR ?= build/twister
+export FLOW_HOME BUILD_DIR
+export FLOW_SDC = constraints/flow.sdc
+
+include flow/config.mk
+include tools/flow.mk
+
+.DEFAULT_GOAL := place
+.PHONY: synth floorplan place reports congestion check early picture pins FORCE
+.SECONDARY:
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+HASHES = $(BUILD_DIR)/hash
+LOGS = $(BUILD_DIR)/logs
+REPORTS = $(BUILD_DIR)/reports
+
+# CONTENT STAMPS
+# A stamp is rewritten only when its file's content changes, so make reruns a stage for new content and never for a new date alone.
+hashed = $(addprefix $(HASHES)/,$(addsuffix .sha,$(1)))
+
+$(HASHES)/%.sha: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cut -c1-64 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The settings of each stage are stamped the same way.
+$(BUILD_DIR)/settings/%.txt: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(foreach name,$($*_settings),"$(name)=$($(name))") > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# SYNTHESIS
+synth_settings = SYNTH_LIBS MACRO_LIBS SYNTH_DONT_USE SYNTH_SDC
+
+$(BUILD_DIR)/synth/twister.v: $(call hashed,$(SYNTHESIS_SCRIPT) $(RTL_FILES) constraints/flow.sdc constraints/func.sdc) $(BUILD_DIR)/settings/synth.txt
+	@mkdir -p $(@D) $(LOGS)
+	@echo "== synthesis"
+	@rm -rf $(@D)/stages
+	@start=$$(date +%s); \
+	$(SYNTHESIZE) $(@D) $(RTL_FILES) > $(LOGS)/synth.log 2>&1 || { tail -40 $(LOGS)/synth.log; exit 1; }; \
+	echo "synth $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
+
+synth: $(BUILD_DIR)/synth/twister.v
+
+# LAYOUT STAGES
+# Each stage reads the database of the one before and writes its own, so the flow restarts from any stage.
+# A stage's log is named after its script, and after its mode where it has one.
+run_layout = @mkdir -p $(LOGS); echo "== $(1) $(2)"; start=$$(date +%s); \
+	$(if $(2),REPORT_MODE=$(2)) $(LAYOUT) flow/$(1).tcl > $(LOGS)/$(1)$(2).log 2>&1 || { tail -40 $(LOGS)/$(1)$(2).log; exit 1; }; \
+	echo "$(1)$(2) $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
+
+physical_settings = PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS MACRO_LIBS
+floorplan_settings = $(physical_settings) CORE_UTILIZATION CORE_ASPECT CELL_GROWTH CORE_MARGIN MIN_STRIP TAP_CELL TAP_DISTANCE
+macros_settings = BANK_CHANNEL STORE_GAP MACRO_ROW_HALO
+pins_settings = PIN_LAYER
+power_settings = $(sort $(filter GRID_%,$(.VARIABLES)))
+taps_settings = TAP_CELL TAP_DISTANCE MACRO_ROW_HALO
+scan_swap_settings =
+global_place_settings = PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS FLOW_SDC
+scan_stitch_settings = SCAN_CHAINS SCAN_STRIPE
+detail_place_settings = SIGNAL_LAYERS CLOCK_LAYERS FLOW_SDC TAP_CELL
+constraints = constraints/flow.sdc constraints/func.sdc
+
+stage_inputs = $(call hashed,flow/$(1).tcl flow/common.tcl $(2)) $(BUILD_DIR)/settings/$(1).txt
+
+$(BUILD_DIR)/1_floorplan.odb: $(call stage_inputs,floorplan,$(BUILD_DIR)/synth/twister.v)
+	$(call run_layout,floorplan)
+
+$(BUILD_DIR)/2_macros.odb: $(call stage_inputs,macros,$(BUILD_DIR)/1_floorplan.odb)
+	$(call run_layout,macros)
+
+$(BUILD_DIR)/3_pins.odb: $(call stage_inputs,pins,$(BUILD_DIR)/2_macros.odb flow/pins.csv)
+	$(call run_layout,pins)
+
+$(BUILD_DIR)/4_power.odb: $(call stage_inputs,power,$(BUILD_DIR)/3_pins.odb)
+	$(call run_layout,power)
+
+$(BUILD_DIR)/5_taps.odb: $(call stage_inputs,taps,$(BUILD_DIR)/4_power.odb)
+	$(call run_layout,taps)
+
+$(BUILD_DIR)/6_scan_swap.odb: $(call stage_inputs,scan_swap,$(BUILD_DIR)/5_taps.odb)
+	$(call run_layout,scan_swap)
+
+$(BUILD_DIR)/7_global_place.odb: $(call stage_inputs,global_place,$(BUILD_DIR)/6_scan_swap.odb $(constraints))
+	$(call run_layout,global_place)
+
+$(BUILD_DIR)/8_scan_stitch.odb: $(call stage_inputs,scan_stitch,$(BUILD_DIR)/7_global_place.odb)
+	$(call run_layout,scan_stitch)
+
+$(BUILD_DIR)/9_detail_place.odb $(BUILD_DIR)/placed.def $(BUILD_DIR)/placed.v &: $(call stage_inputs,detail_place,$(BUILD_DIR)/8_scan_stitch.odb $(constraints))
+	$(call run_layout,detail_place)
+
+floorplan: $(BUILD_DIR)/3_pins.odb
+
+# PLACEMENT REPORTS
+report_place_settings = SIGNAL_LAYERS CLOCK_LAYERS
+
+$(REPORTS)/place_func_setup.rpt: $(call stage_inputs,report_place,$(BUILD_DIR)/9_detail_place.odb constraints/func.sdc)
+	$(call run_layout,report_place,func)
+
+$(REPORTS)/place_shift_setup.rpt: $(call stage_inputs,report_place,$(BUILD_DIR)/9_detail_place.odb constraints/shift.sdc)
+	$(call run_layout,report_place,shift)
+
+reports: $(REPORTS)/place_func_setup.rpt $(REPORTS)/place_shift_setup.rpt
+place: $(BUILD_DIR)/9_detail_place.odb reports
+
+congestion_settings = SIGNAL_LAYERS CLOCK_LAYERS
+
+$(REPORTS)/congestion.txt: $(call stage_inputs,congestion,$(BUILD_DIR)/9_detail_place.odb $(constraints))
+	$(call run_layout,congestion)
+
+congestion: $(REPORTS)/congestion.txt
+
+# FLOORPLAN AND SCAN CHECK
+check: $(BUILD_DIR)/9_detail_place.odb
+	CHECK_DB=$< $(LAYOUT) scripts/check_floorplan.tcl
+
+# EARLY SIGN-OFF
+early: $(BUILD_DIR)/placed.def
+	signoff run signoff/twister.toml --early $< --out build/signoff/early
+
+# LAYOUT PICTURE
+picture: $(BUILD_DIR)/placed.def
+	PICTURE_DEF=$< PICTURE_PNG=$(abspath $(BUILD_DIR))/layout.png PICTURE_WIDTH=1200 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -gui scripts/layout_picture.tcl
+
+# PIN TABLE
+pins:
+	python3 flow/make_pins.py flow/pins.csv

@@ -1,0 +1,95 @@
+# PLATFORM
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS = $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+# Cell libraries of the three threshold flavours at one corner
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+corner_libs = $(foreach vt,LVT RVT SLVT,\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+export SLOW_LIBS = $(call corner_libs,SS)
+export FAST_LIBS = $(call corner_libs,FF)
+
+# The SRAMs have a typical view only, which serves at both corners under the SDC's wider derate.
+export MACRO_LIBS = $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeram_256x128.lib
+
+export THREADS = 6
+
+# SYNTHESIS
+# Setup is met at the slow corner, so synthesis maps to it with all three flavours.
+export SYNTH_LIBS = $(SLOW_LIBS)
+export SYNTH_SDC = constraints/flow.sdc
+
+# Flops without a scan twin (Q outputs, falling edge, set and reset), latches and scan flops are kept out, so every register takes the scan flop by the later swap.
+# The fractional-drive cells stay out as in the kit's reference flow, which bars them to ease routing congestion.
+export SYNTH_DONT_USE = DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF* *x1p*_ASAP7* *xp*_ASAP7*
+
+# FLOORPLAN
+export CORE_UTILIZATION = 48
+export CORE_ASPECT = 5.0
+
+# Repair, clock tree and hold buffers add about this share of the scan netlist's cell area by routing, so the core is sized for it up front.
+export CELL_GROWTH = 8
+
+# Margin between core and die: 8 rows and 45 M4 pitches, so the south-flush macros' pins land on M4 tracks.
+export CORE_MARGIN = 2.16
+
+# The strip above the bank stacks carries the pair buses on M2, M4 and M6, and must stay at least this tall.
+export MIN_STRIP = 10.8
+
+# MACROS
+# Channel between the two banks of a pair, for the bank registers, muxes and SRAM hold buffers.
+export BANK_CHANNEL = 30
+
+# Gap between a pair and its check store; their backs face each other and nothing is placed there.
+export STORE_GAP = 1.08
+
+# Rows stop this far from every macro edge, leaving the M4 pins reachable and the gap between facing backs free of rows.
+export MACRO_ROW_HALO = 1.08
+
+# PINS
+export PIN_LAYER = M5
+
+# POWER
+# M1 and M2 follow the rails. M5 pairs every 5.4 um keep each rail's run to a via stack short, since the rails are thin.
+export GRID_M5_WIDTH = 0.12
+export GRID_M5_PITCH = 5.4
+export GRID_M6_WIDTH = 0.288
+export GRID_M6_PITCH = 5.4
+export GRID_M7_WIDTH = 0.544
+export GRID_M7_PITCH = 10.8
+
+# M8 runs edge to edge and M9 carries the block pins; both are wide, since M9 is thin and feeds the whole block.
+export GRID_M8_WIDTH = 1.6
+export GRID_M8_PITCH = 10.8
+export GRID_M9_WIDTH = 1.6
+export GRID_M9_PITCH = 21.6
+
+# The deck wants 45 nm between V6 cuts and wider spacing on V8 than the generated arrays give.
+export GRID_V6_CUT_PITCH = 0.078
+export GRID_V8_CUT_PITCH = 0.114
+
+# TAPS
+export TAP_CELL = TAPCELL_ASAP7_75t_R
+
+# Each row gets a tap every twice this distance, offset by this distance from its neighbours, so a shared well has one
+# every 25 um and no cell lies more than about 13 um from a tap, well inside the kit's 30 um.
+export TAP_DISTANCE = 25
+
+# SCAN
+export SCAN_CHAINS = 8
+
+# A chain runs through its band in stripes of 20 rows, which keeps most hops within a few microns.
+export SCAN_STRIPE = 5.4
+
+# PLACEMENT
+export SIGNAL_LAYERS = M2-M7
+export CLOCK_LAYERS = M4-M7
+
+# The placer spreads the cells to this density; at 48% of the core with macros taken out, the rows are about 70% full.
+export PLACE_DENSITY = 0.72

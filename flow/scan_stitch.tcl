@@ -1,0 +1,96 @@
+source flow/common.tcl
+open_stage 7_global_place
+set block [ord::get_db_block]
+
+# SCAN FLOPS BY PLACE
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+set chain_count $::env(SCAN_CHAINS)
+set flop_count [llength $flops]
+if {$flop_count < $chain_count} {
+  error "only $flop_count scan flops for $chain_count chains"
+}
+
+# CHAIN ORDER
+# Each chain takes an equal share of the flops from west to east, and runs through its band in stripes from north to south, turning at each end.
+# The sort is stable, so sorting along the stripe first and by stripe second gives the snake.
+set stripe [to_dbu $::env(SCAN_STRIPE)]
+set by_x [lsort -integer -index 1 $flops]
+set chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set first [expr {$chain * $flop_count / $chain_count}]
+  set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
+  set keyed {}
+  foreach flop [lrange $by_x $first $last] {
+    lassign $flop inst x y
+    set row [expr {-($y / $stripe)}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $inst $row $along]
+  }
+  set ordered [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
+  lappend chains [lmap flop $ordered {lindex $flop 0}]
+}
+
+# OUTPUT NETS
+proc output_net {inst} {
+  set pin [$inst findITerm QN]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "scan_[$inst getName]"]
+    $pin connect $net
+  }
+  return $net
+}
+
+# STITCH
+# The scan outputs are tied low in the RTL, so each port leaves its tie cell for the last flop of its chain.
+set record [open $reports/scan_chains.txt w]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set members [lindex $chains $chain]
+  set input [$block findBTerm "scan_in\[$chain\]"]
+  set output [$block findBTerm "scan_out\[$chain\]"]
+  set input_net [$input getNet]
+  if {$input_net eq "NULL"} {
+    set input_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $input connect $input_net
+  }
+
+  set previous $input_net
+  foreach inst $members {
+    set pin [$inst findITerm SI]
+    if {[$pin getNet] ne "NULL"} {
+      error "[$inst getName] is stitched twice"
+    }
+    $pin connect $previous
+    set previous [output_net $inst]
+  }
+
+  set tied [$output getNet]
+  $output disconnect
+  $output connect $previous
+  if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
+    foreach pin [$tied getITerms] {
+      set driver [$pin getInst]
+      if {[$pin isOutputSignal] && [llength [$tied getITerms]] == 1} {
+        odb::dbInst_destroy $driver
+      }
+    }
+    if {[llength [$tied getITerms]] == 0} {
+      odb::dbNet_destroy $tied
+    }
+  }
+
+  puts $record "chain $chain length [llength $members]"
+  foreach inst $members {
+    puts $record "  [$inst getName]"
+  }
+  puts "SCAN chain $chain of [llength $members] flops"
+}
+close $record
+
+save_stage 8_scan_stitch

@@ -1,0 +1,246 @@
+# SESSION
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set microns [expr {double([$block getDbUnitsPerMicron])}]
+set failures 0
+
+proc verdict {name passed detail} {
+  puts [format "%s %-22s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
+  if {!$passed} {
+    incr ::failures
+  }
+}
+
+proc um {dbu} {
+  return [expr {$dbu / $::microns}]
+}
+
+# OUTLINE
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set aspect [expr {double([$die dx]) / [$die dy]}]
+verdict aspect [expr {$aspect >= 4.5 && $aspect <= 5.5}] [format "die %.3f x %.3f um, aspect %.2f" [um [$die dx]] [um [$die dy]] $aspect]
+verdict aspect_setting [expr {$::env(CORE_ASPECT) >= 4.5 && $::env(CORE_ASPECT) <= 5.5}] "setting $::env(CORE_ASPECT)"
+
+# UTILIZATION
+# Cells, taps and macros over the core.
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+}
+set utilization [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
+verdict utilization [expr {abs($utilization - 48.0) <= 2.0}] [format "%.2f%% of the core" $utilization]
+verdict utilization_setting [expr {$::env(CORE_UTILIZATION) == 48}] "setting $::env(CORE_UTILIZATION)%"
+
+# MACROS
+# Planned orientation of each macro: pins towards the pair's channel or the store's lane field, upper banks flipped.
+# Lower banks and stores sit on the south core edge, upper banks right on top of them.
+set plan {
+  *u_bank_0*u_sram_low*u_macro MY
+  *u_bank_0*u_sram_high*u_macro R180
+  *u_bank_1*u_sram_low*u_macro R0
+  *u_bank_1*u_sram_high*u_macro MX
+  *u_bank_2*u_sram_low*u_macro MY
+  *u_bank_2*u_sram_high*u_macro R180
+  *u_bank_3*u_sram_low*u_macro R0
+  *u_bank_3*u_sram_high*u_macro MX
+  *u_sram_west*u_macro MY
+  *u_sram_east*u_macro R0
+}
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+verdict macro_count [expr {[llength $macros] == 10}] "[llength $macros] macros"
+foreach {pattern orientation} $plan {
+  set found [lsearch -all -inline -glob [lmap inst $macros {$inst getName}] $pattern]
+  if {[llength $found] != 1} {
+    verdict macro_orientation 0 "$pattern found [llength $found] instances"
+    continue
+  }
+  set inst [$block findInst [lindex $found 0]]
+  set box [$inst getBBox]
+  set height [[$inst getMaster] getHeight]
+  if {[string match *high* $pattern]} {
+    set placed [expr {abs([$box yMin] - [$core yMin] - $height) < $microns / 10}]
+  } else {
+    set placed [expr {[$box yMin] == [$core yMin]}]
+  }
+  verdict macro_orientation [expr {[$inst getOrient] eq $orientation && $placed}] \
+    [format "%s %s at (%.3f, %.3f)" [$inst getName] [$inst getOrient] [um [$box xMin]] [um [$box yMin]]]
+}
+
+# KEEP-OUTS
+# No row and no cell may come within the halo of a macro.
+set halo [expr {round($::env(MACRO_ROW_HALO) * $microns)}]
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo && [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+      incr intruders
+      break
+    }
+  }
+}
+verdict keep_out_cells [expr {$intruders == 0}] "$intruders cells within [um $halo] um of a macro"
+set crossing_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo && [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+      incr crossing_rows
+      break
+    }
+  }
+}
+verdict keep_out_rows [expr {$crossing_rows == 0}] "$crossing_rows rows within the halo"
+set strips [llength [lsearch -all -inline [lmap blockage [$block getBlockages] {$blockage isSoft}] 1]]
+verdict bus_strips [expr {$strips == 2}] "$strips soft blockages over the pair crossings"
+
+# PINS
+# Every port sits on the edge and layer that the pin table gives, and none on the east or west edge.
+set table [open flow/pins.csv]
+array set planned_edge {}
+while {[gets $table line] >= 0} {
+  if {[string match #* $line] || [string match port,* $line]} {
+    continue
+  }
+  lassign [split $line ,] port direction edge layer offset
+  set planned_edge($port) [list $edge $layer]
+}
+close $table
+set pin_faults {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set pins [$bterm getBPins]
+  if {[llength $pins] != 1 || ![info exists planned_edge($name)]} {
+    lappend pin_faults "$name unplanned or not placed once"
+    continue
+  }
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
+  if {[$box yMax] == [$die yMax]} {
+    set edge north
+  } elseif {[$box yMin] == [$die yMin]} {
+    set edge south
+  } else {
+    set edge other
+  }
+  if {[list $edge $layer] ne $planned_edge($name)} {
+    lappend pin_faults "$name on $edge $layer"
+  }
+}
+verdict pins [expr {[llength $pin_faults] == 0}] [expr {[llength $pin_faults] ? [lrange $pin_faults 0 9] : "all ports on their planned edge on M5"}]
+
+# SCAN CHAINS
+# Each chain is traced from its scan input to its scan output, hop by hop from a flop's QN to the next flop's SI.
+# A hop may pass through the buffers and inverters that repair put on a net.
+proc next_hop {net chain} {
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach term [$net getBTerms] {
+      if {[$term getName] eq "scan_out\[$chain\]"} {
+        return [list port $term]
+      }
+    }
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$pin getMTerm] getName] eq "SI"} {
+        return [list flop $inst]
+      }
+      if {![$pin isOutputSignal] && [regexp {^(BUF|HB|INV)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return {none {}}
+}
+
+set lengths {}
+array set visited {}
+set chain_faults {}
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  while {1} {
+    lassign [next_hop $net $chain] kind item
+    if {$kind eq "port"} {
+      break
+    }
+    if {$kind eq "none"} {
+      lappend chain_faults "chain $chain stops after $length flops"
+      break
+    }
+    if {[info exists visited([$item getName])]} {
+      lappend chain_faults "chain $chain meets [$item getName] twice"
+      break
+    }
+    set visited([$item getName]) 1
+    incr length
+    set net [[$item findITerm QN] getNet]
+  }
+  lappend lengths $length
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+set chained [tcl::mathop::+ {*}$lengths]
+set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+verdict scan_chains [expr {[llength $lengths] == 8 && [llength $chain_faults] == 0}] [expr {[llength $chain_faults] ? $chain_faults : "lengths $lengths"}]
+verdict scan_coverage [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops in chains"
+verdict scan_balance [expr {$spread <= 1 + [tcl::mathfunc::max {*}$lengths] / 100}] "lengths differ by $spread"
+
+# LAYERS
+# Signals stay on M1 to M7, and the supplies have their block pins on M8 and M9 only.
+set tech [ord::get_db_tech]
+set signal_top [lindex [split $::env(SIGNAL_LAYERS) -] 1]
+set clock_top [lindex [split $::env(CLOCK_LAYERS) -] 1]
+set top_level [[$tech findLayer M7] getRoutingLevel]
+verdict signal_layers [expr {[[$tech findLayer $signal_top] getRoutingLevel] <= $top_level && [[$tech findLayer $clock_top] getRoutingLevel] <= $top_level}] "signals $::env(SIGNAL_LAYERS), clock $::env(CLOCK_LAYERS)"
+verdict block_layer [expr {[$block getMaxRoutingLayer] <= $top_level}] "router's top layer level [$block getMaxRoutingLayer]"
+set supply_layers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      lappend supply_layers [[$box getTechLayer] getName]
+    }
+  }
+}
+set supply_layers [lsort -unique $supply_layers]
+verdict supply_pins [expr {$supply_layers eq {M8 M9}}] "supply pins on $supply_layers"
+# VERDICT
+if {$failures} {
+  puts "FLOORPLAN CHECK FAILED: $failures"
+  exit 1
+}
+puts "FLOORPLAN CHECK PASSED"
