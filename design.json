@@ -11,10 +11,15 @@
     "rtl/twister_ingress.sv",
     "rtl/twister_egress.sv",
     "rtl/twister_posterior_bank.sv",
+    "rtl/twister_free_list.sv",
+    "rtl/twister_retire_queue.sv",
+    "rtl/twister_chain.sv",
+    "rtl/twister_scheduler.sv",
     "rtl/twister_rotator.sv",
     "rtl/twister_lane.sv",
+    "rtl/twister_lane_group.sv",
     "rtl/twister_check_store.sv",
-    "rtl/twister_scheduler.sv",
+    "rtl/twister_datapath.sv",
     "rtl/twister.sv"
   ],
   "inc": [],

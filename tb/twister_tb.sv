@@ -52,6 +52,7 @@ module twister_tb;
   int unsigned seed;
   int max_cycles;
   int reset_beat;
+  int reset_output;
   bit two_phases;
   bit steady_output;
   bit long_stalls;
@@ -62,6 +63,7 @@ module twister_tb;
   logic [31:0] expect_chain [0:2*CHAINS*CHAIN_DEPTH-1];
   logic [31:0] expect_error [0:2*ERROR_DEPTH-1];
   int input_length [0:1];
+  int expect_length [0:1];
 
   // BENCH STATE
   int cycle;
@@ -94,6 +96,8 @@ module twister_tb;
   int last_output_cycle;
   int reset_low_edges;
   bit hold_pending;
+  bit output_inside_packet;
+  int output_beats_seen;
   logic [20:0] hold_beat;
   int drain_count;
 
@@ -197,6 +201,7 @@ module twister_tb;
       stop_with_failure({name, " is missing or has no end word"});
     end
 
+    expect_length[phase] = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       int base;
       base = (phase * CHAINS + chain) * CHAIN_DEPTH;
@@ -208,6 +213,7 @@ module twister_tb;
       found = 0;
       for (int i = 0; i < CHAIN_DEPTH && !found; i++) begin
         found = (expect_chain[base+i] == EXPECT_END);
+        expect_length[phase] += found ? 0 : 1;
       end
       if (!found) begin
         stop_with_failure({name, " is missing or has no end word"});
@@ -252,7 +258,10 @@ module twister_tb;
       load_phase(1);
     end
     if (!$value$plusargs("reset_beat=%d", reset_beat)) begin
-      reset_beat = input_length[0] * 3 / 4;
+      reset_beat = input_length[0] / 2;
+    end
+    if (!$value$plusargs("reset_output=%d", reset_output)) begin
+      reset_output = expect_length[0] / 6;
     end
     if (reset_beat >= input_length[0]) begin
       stop_with_failure("reset_beat lies beyond the first phase");
@@ -304,6 +313,8 @@ module twister_tb;
     reset_low_edges = 0;
     hold_pending = 1'b0;
     hold_beat = '0;
+    output_inside_packet = 1'b0;
+    output_beats_seen = 0;
     drain_count = 0;
     decoded_count = 0;
   end
@@ -384,9 +395,11 @@ module twister_tb;
       end
       reset_countdown <= reset_countdown - 1;
 
-    // reset in mid-traffic
-    end else if (two_phases && input_phase == 0 && sending && accepted_beats == reset_beat) begin
-      $display("cycle %0d: reset asserted after %0d input beats", cycle, accepted_beats);
+    // reset in mid-traffic, inside an output packet
+    end else if (two_phases && input_phase == 0 && accepted_beats >= reset_beat && output_beats_seen >= reset_output
+                 && output_inside_packet) begin
+      $display("cycle %0d: reset asserted after %0d input and %0d output beats", cycle, accepted_beats,
+               output_beats_seen);
       rst_n <= 1'b0;
       sending <= 1'b0;
       drive_idle();
@@ -621,6 +634,10 @@ module twister_tb;
       check_beat(beat);
     end
 
+    // state the reset trigger reads
+    output_inside_packet <= packet_open;
+    output_beats_seen <= output_beats;
+
     // reset edge counts
     if (!rst_n) begin
       reset_low_edges++;
@@ -649,7 +666,11 @@ module twister_tb;
 
     // watchdog
     if (cycle - input_progress > STALL_LIMIT && cycle - output_progress > STALL_LIMIT) begin
-      stop_with_failure($sformatf("no beat in or out for %0d cycles", STALL_LIMIT));
+      if (two_phases && input_phase == 0) begin
+        stop_with_failure("the first phase ended before its reset point");
+      end else begin
+        stop_with_failure($sformatf("no beat in or out for %0d cycles", STALL_LIMIT));
+      end
     end
     if (cycle > max_cycles) begin
       stop_with_failure($sformatf("run longer than %0d cycles", max_cycles));
