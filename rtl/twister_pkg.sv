@@ -20,7 +20,7 @@ package twister_pkg;
   // CHECK STORE
   localparam int STAGE_BUFFERS = 1;          // staged layers the check store can hold
   localparam int STAGE_FREE_CYCLES = 2;      // from a staged layer's start to a new request
-  localparam int RECORD_SETTLE = 50;         // from a layer's start until its records are written
+  localparam int RECORD_SETTLE = 36;         // from a layer start until its records are written
 
   // PAGE MAPPING
   // A page is {class, index}. The pair word index runs 0..127 over both banks of

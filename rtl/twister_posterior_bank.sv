@@ -96,6 +96,14 @@ module twister_posterior_bank (
   end
 
   // ACCESS CHECKS
+  // Checks start once a reset has been seen, as state before it is arbitrary.
+  logic checking;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checking <= 1'b1;
+  end
+
   // The read history below feeds only the assertions.
   logic [24:0]      read_history_valid;
   logic [24:0][5:0] read_history_address;
@@ -114,7 +122,7 @@ module twister_posterior_bank (
     read_history_address <= {read_history_address[23:0], read_address};
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checking && !reset) begin
       assert ((access & (access - 4'd1)) == 4'd0)
         else $error("bank accessed twice in one cycle");
       assert (writeback_valid == read_history_valid[24])
