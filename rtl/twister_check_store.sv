@@ -287,6 +287,8 @@ module twister_check_store #(
   end
 
   // STAGING DONE
+  // A request in cycle R drops stage_done in R + 1 and, with no write or pending slot in the way,
+  // raises it again in R + 11. Each write or held cycle in the way adds one.
   always_ff @(posedge clk) begin
     if (reset)
       stage_done <= 1'b1;
