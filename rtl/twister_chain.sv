@@ -2,7 +2,8 @@
 module twister_chain
   import twister_pkg::*;
 #(
-  parameter int LANES = 64
+  parameter int LANES = 64,
+  parameter int CHAIN = 0
 ) (
   input  logic                   clk,
   input  logic                   reset,
@@ -33,7 +34,7 @@ module twister_chain
   output logic [15:0]            row,
   output logic [2:0]             lag,                 // sweep minus row
   output logic [1:0]             row_low,             // row saturated at 2
-  output logic [2:0]             row_mod6,
+  output logic [5:0]             record,              // check-store slot of the row
   output logic                   pass,
   output logic                   row_last,
   output logic [CONFIG_BITS-1:0] working_config,
@@ -55,7 +56,9 @@ module twister_chain
   logic [15:0]      next_position;
   logic [15:0]      loaded_count;
   logic [15:0]      last_position;
+  logic [15:0]      newest_position;                 // next_position - 1
   logic [2:0]       sweep_low;                       // sweep saturated at 6
+  logic [2:0]       row_mod6;
   logic             done;
   logic             pending;
   logic [5:0]       since_last;                      // cycles since the last layer start
@@ -69,7 +72,9 @@ module twister_chain
   logic             final_update;
   logic [2:0]       retire_count;
   logic [2:0]       needed_now;
+  logic             row_past_end;
   logic             skip;
+  logic             skip_seen;
   logic             finish;
   logic [1:0]       block_next;
   logic [3:0]       held_next;
@@ -78,23 +83,42 @@ module twister_chain
   logic             settle_ok;
   logic [3:0]       record_now;
 
+  logic [15:0]      row_step;                        // row + 1
+  logic [15:0]      sweep_first_row;                 // sweep minus 4, first row of the next sweep
+  logic [2:0]       sweep_first_mod6;
   logic             sweep_end;
   logic             sweep_full;
   logic [15:0]      sweep_row;
   logic [2:0]       sweep_lag;
   logic [1:0]       sweep_row_low;
-  logic [3:0]       mod6_sum;
   logic [2:0]       sweep_row_mod6;
   logic [2:0]       sweep_next_low;
+  logic             new_sweep;
 
   // DERIVED STATE
   assign ended = block_state == BLOCK_FLUSHING;
-  assign row_last = ended && row == last_position;
   assign final_update = lag == 3'd5 && (LANES == 64 || pass);
-  assign skip = ended && row == next_position;
+  assign row_past_end = ended && row == next_position;
   assign finish = ended && done && held == 4'd0;
   assign position_parity = next_position[0];
   assign record_now = {pass, row_mod6};
+  assign record = 6'(6 * CHAIN) + 6'(row_mod6);
+
+  // REGISTERED COMPARES
+  // The row compares and row_step lag the state by one cycle. That never
+  // matters, since a row moves at most once in two cycles, and a stale skip
+  // is cleared.
+  assign skip = skip_seen && !advance;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      row_last <= 1'b0;
+      skip_seen <= 1'b0;
+    end else begin
+      row_last <= ended && row == last_position;
+      skip_seen <= row_past_end && !advance && !skip && !finish;
+    end
+  end
 
   always_comb begin
     retire_count = 3'd0;
@@ -109,37 +133,21 @@ module twister_chain
   // PAGE LOOKUPS
   assign loading_page = page_table[loaded_count[2:0]];
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int k = 0; k < 3; k++)
-      layer_pages[k] = page_table[3'(row[2:0] - 3'(k))];
+      layer_pages[k] <= page_table[3'(row[2:0] - 3'(k))];
   end
 
   // NEXT SWEEP
-  // A sweep t covers rows max(0, t - 5) to min(t, T), and t = row + lag.
+  // A sweep t covers rows max(0, t - 5) to min(t, T), and t = row + lag. The
+  // next sweep's first row t - 4 is kept as a count of its own.
   assign sweep_end = lag == 3'd0 || row_last;
   assign sweep_full = sweep_low >= 3'd4;
-  assign mod6_sum = 4'(row_mod6) + 4'(lag) + 4'd2;
-
-  always_comb begin
-    if (!sweep_full)
-      sweep_row_mod6 = 3'd0;
-    else if (mod6_sum >= 4'd12)
-      sweep_row_mod6 = 3'(mod6_sum - 4'd12);
-    else if (mod6_sum >= 4'd6)
-      sweep_row_mod6 = 3'(mod6_sum - 4'd6);
-    else
-      sweep_row_mod6 = 3'(mod6_sum);
-  end
-
-  always_comb begin
-    if (sweep_full) begin
-      sweep_row = row + 16'(lag) - 16'd4;
-      sweep_lag = 3'd5;
-    end else begin
-      sweep_row = 16'd0;
-      sweep_lag = sweep_low + 3'd1;
-    end
-  end
+  assign sweep_row = sweep_full ? sweep_first_row : 16'd0;
+  assign sweep_row_mod6 = sweep_full ? sweep_first_mod6 : 3'd0;
+  assign sweep_lag = sweep_full ? 3'd5 : sweep_low + 3'd1;
+  assign sweep_next_low = sweep_low == 3'd6 ? 3'd6 : sweep_low + 3'd1;
+  assign new_sweep = (advance && !(LANES == 32 && !pass) && sweep_end) || skip;
 
   always_comb begin
     case (sweep_low)
@@ -149,7 +157,18 @@ module twister_chain
     endcase
   end
 
-  assign sweep_next_low = sweep_low == 3'd6 ? 3'd6 : sweep_low + 3'd1;
+  always_ff @(posedge clk)
+    row_step <= row + 16'd1;
+
+  always_ff @(posedge clk) begin
+    if (reset || finish) begin
+      sweep_first_row <= 16'hfffc;
+      sweep_first_mod6 <= 3'd2;
+    end else if (new_sweep) begin
+      sweep_first_row <= sweep_first_row + 16'd1;
+      sweep_first_mod6 <= sweep_first_mod6 == 3'd5 ? 3'd0 : sweep_first_mod6 + 3'd1;
+    end
+  end
 
   // BLOCK STATE
   always_comb begin
@@ -173,7 +192,7 @@ module twister_chain
     end else begin
       block_state <= block_next;
       held <= held_next;
-      open <= block_next != BLOCK_FLUSHING && held_next < 4'(CHAIN_PAGES);
+      open <= block_next != BLOCK_FLUSHING && held_next != 4'(CHAIN_PAGES);
       active <= block_next == BLOCK_LOADING;
     end
   end
@@ -202,8 +221,13 @@ module twister_chain
   end
 
   always_ff @(posedge clk) begin
+    if (position_start)
+      newest_position <= next_position;
+  end
+
+  always_ff @(posedge clk) begin
     if (end_of_chain)
-      last_position <= next_position - 16'd1;
+      last_position <= newest_position;
   end
 
   // LAYER SEQUENCE
@@ -232,7 +256,7 @@ module twister_chain
         row_mod6 <= sweep_row_mod6;
         sweep_low <= sweep_next_low;
       end else begin
-        row <= row + 16'd1;
+        row <= row_step;
         lag <= lag - 3'd1;
         row_low <= row_low == 2'd2 ? 2'd2 : row_low + 2'd1;
         row_mod6 <= row_mod6 == 3'd5 ? 3'd0 : row_mod6 + 3'd1;
@@ -295,7 +319,7 @@ module twister_chain
       fits <= 1'b0;
       needed <= 3'd0;
     end else begin
-      ready <= block_state != BLOCK_IDLE && !done && !pending && !selected && !skip
+      ready <= block_state != BLOCK_IDLE && !done && !pending && !row_past_end
                && loaded_count != row && guard_soon && settle_ok && 5'(needed_now) <= room;
       fits <= boundary_any || row[0] == boundary_parity;
       needed <= needed_now;

@@ -77,9 +77,28 @@ module twister_free_list
     end
   end
 
+  // OWNERS
+  // The owner is written a cycle after the allocation, long before the page
+  // can come back.
+  logic       owner_write;
+  logic [5:0] owner_page;
+  logic [2:0] owner_chain;
+
   always_ff @(posedge clk) begin
-    if (allocate)
-      owner[allocated_page[5] ? EVEN_PAGES + int'(allocated_page[4:0]) : int'(allocated_page[4:0])] <= allocate_chain;
+    if (reset)
+      owner_write <= 1'b0;
+    else
+      owner_write <= allocate;
+  end
+
+  always_ff @(posedge clk) begin
+    owner_page <= allocated_page;
+    owner_chain <= allocate_chain;
+  end
+
+  always_ff @(posedge clk) begin
+    if (owner_write)
+      owner[owner_page[5] ? EVEN_PAGES + int'(owner_page[4:0]) : int'(owner_page[4:0])] <= owner_chain;
   end
 
   always_comb begin

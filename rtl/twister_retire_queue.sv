@@ -26,7 +26,7 @@ module twister_retire_queue
   localparam int DEPTH = 4;
 
   logic [DEPTH-1:0][2:0]       entry_chain;
-  logic [DEPTH-1:0][15:0]      entry_row;
+  logic [DEPTH-1:0][2:0][15:0] entry_index;     // row - 2 + k
   logic [DEPTH-1:0][2:0]       entry_mask;
   logic [DEPTH-1:0][2:0][5:0]  entry_pages;
   logic [1:0]                  write_pointer;
@@ -35,7 +35,7 @@ module twister_retire_queue
   logic [2:0]                  credit;           // pushed layers whose write-back is done
 
   logic [2:0]                  current_chain;
-  logic [15:0]                 current_row;
+  logic [2:0][15:0]            current_index;   // positions row - 2 + k
   logic [2:0]                  current_mask;     // positions still to send
   logic [2:0][5:0]             current_pages;
 
@@ -61,7 +61,8 @@ module twister_retire_queue
   always_ff @(posedge clk) begin
     if (push) begin
       entry_chain[write_pointer] <= push_chain;
-      entry_row[write_pointer] <= push_row;
+      for (int k = 0; k < 3; k++)
+        entry_index[write_pointer][k] <= push_row + 16'(k) - 16'd2;
       entry_mask[write_pointer] <= push_mask;
       entry_pages[write_pointer] <= push_pages;
     end
@@ -103,15 +104,15 @@ module twister_retire_queue
     if (send_position) begin
       retire_kind <= 1'b1;
       retire_chain <= current_chain;
-      retire_index <= current_row + 16'(position) - 16'd2;
+      retire_index <= current_index[position];
       retire_page <= current_pages[position];
     end else if (send_status) begin
       retire_kind <= 1'b0;
       retire_chain <= entry_chain[read_pointer];
-      retire_index <= entry_row[read_pointer];
+      retire_index <= entry_index[read_pointer][2];
       retire_page <= 6'd0;
       current_chain <= entry_chain[read_pointer];
-      current_row <= entry_row[read_pointer];
+      current_index <= entry_index[read_pointer];
       current_pages <= entry_pages[read_pointer];
     end
   end

@@ -86,7 +86,7 @@ module twister_scheduler
   logic [CHAINS-1:0][15:0]            chain_row;
   logic [CHAINS-1:0][2:0]             chain_lag;
   logic [CHAINS-1:0][1:0]             chain_row_low;
-  logic [CHAINS-1:0][2:0]             chain_row_mod6;
+  logic [CHAINS-1:0][5:0]             chain_record;
   logic [CHAINS-1:0]                  chain_pass;
   logic [CHAINS-1:0]                  chain_row_last;
   logic [CHAINS-1:0][CONFIG_BITS-1:0] chain_config;
@@ -110,7 +110,8 @@ module twister_scheduler
 
   for (genvar c = 0; c < CHAINS; c++) begin : chain
     twister_chain #(
-      .LANES (LANES)
+      .LANES (LANES),
+      .CHAIN (c)
     ) u_chain (
       .clk             (clk),
       .reset           (reset),
@@ -133,7 +134,7 @@ module twister_scheduler
       .row             (chain_row[c]),
       .lag             (chain_lag[c]),
       .row_low         (chain_row_low[c]),
-      .row_mod6        (chain_row_mod6[c]),
+      .record          (chain_record[c]),
       .pass            (chain_pass[c]),
       .row_last        (chain_row_last[c]),
       .working_config  (chain_config[c]),
@@ -165,51 +166,53 @@ module twister_scheduler
 
   // SELECTION
   // Round robin from the chain after the last one selected, preferring a
-  // chain whose row parity fits the next boundary.
-  logic        preparing_first;        // header being captured
-  logic        preparing_second;       // program being built
-  logic        prepared;
-  logic        start;
-  logic        select_allowed;
-  logic        select;
-  logic [2:0]  select_chain;
-  logic [2:0]  last_chain;
-  logic        found_fit;
-  logic        found_any;
-  logic [2:0]  fit_chain;
-  logic [2:0]  any_chain;
+  // chain whose row parity fits the next boundary. The chains after the last
+  // one are kept as a mask, so the choice is two priority picks and a merge.
+  logic              preparing_first;        // header being captured
+  logic              preparing_second;       // program being built
+  logic              prepared;
+  logic              start;
+  logic              select_allowed;
+  logic              select;
+  logic [2:0]        select_chain;
+  logic [CHAINS-1:0] after_last;
+  logic [CHAINS-1:0] ready_fit;
+  logic [CHAINS-1:0] fit_pick;
+  logic [CHAINS-1:0] any_pick;
+  logic [CHAINS-1:0] pick;
 
-  always_comb begin
-    found_fit = 1'b0;
-    found_any = 1'b0;
-    fit_chain = 3'd0;
-    any_chain = 3'd0;
-    for (int step = 1; step <= CHAINS; step++) begin
-      automatic int candidate = (int'(last_chain) + step) % CHAINS;
-      if (chain_ready[candidate] && chain_fits[candidate] && !found_fit) begin
-        found_fit = 1'b1;
-        fit_chain = 3'(candidate);
-      end
-      if (chain_ready[candidate] && !found_any) begin
-        found_any = 1'b1;
-        any_chain = 3'(candidate);
-      end
-    end
-  end
+  function automatic logic [CHAINS-1:0] first_of(input logic [CHAINS-1:0] candidates);
+    logic [CHAINS-1:0] first;
+    first = '0;
+    for (int c = CHAINS - 1; c >= 0; c--)
+      if (candidates[c])
+        first = CHAINS'(1) << c;
+    return first;
+  endfunction
+
+  assign ready_fit = chain_ready & chain_fits;
+  assign fit_pick = (ready_fit & after_last) != '0 ? first_of(ready_fit & after_last) : first_of(ready_fit);
+  assign any_pick = (chain_ready & after_last) != '0 ? first_of(chain_ready & after_last) : first_of(chain_ready);
+  assign pick = ready_fit != '0 ? fit_pick : any_pick;
 
   assign select_allowed = !preparing_first && !preparing_second && (!prepared || start);
-  assign select = select_allowed && found_any;
-  assign select_chain = found_fit ? fit_chain : any_chain;
+  assign select = select_allowed && chain_ready != '0;
+  assign chain_selected = select ? pick : '0;
 
-  always_ff @(posedge clk) begin
-    if (reset)
-      last_chain <= 3'(CHAINS - 1);
-    else if (select)
-      last_chain <= select_chain;
+  always_comb begin
+    select_chain = 3'd0;
+    for (int c = 0; c < CHAINS; c++)
+      if (pick[c])
+        select_chain = 3'(c);
   end
 
-  for (genvar c = 0; c < CHAINS; c++) begin : chain_events
-    assign chain_selected[c] = select && select_chain == 3'(c);
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      after_last <= '1;
+    end else if (select) begin
+      for (int c = 0; c < CHAINS; c++)
+        after_last[c] <= c > int'(select_chain);
+    end
   end
 
   // HEADER CAPTURE
@@ -234,7 +237,7 @@ module twister_scheduler
   assign header_first = header_lag == 3'd0;
   assign header_final = header_lag == 3'd5;
   assign header_retiring = header_final && (LANES == 64 || header_pass);
-  assign header_record = 6'(header_chain) * 6'd6 + 6'(chain_row_mod6[header_chain]);
+  assign header_record = chain_record[header_chain];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -251,9 +254,17 @@ module twister_scheduler
       header_chain <= select_chain;
   end
 
-  for (genvar c = 0; c < CHAINS; c++) begin : chain_advances
-    assign chain_advance[c] = preparing_first && header_chain == 3'(c);
+  // A one-hot copy of the chosen chain drives the chains' advance.
+  logic [CHAINS-1:0] header_select;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      header_select <= '0;
+    else
+      header_select <= chain_selected;
   end
+
+  assign chain_advance = header_select;
 
   // NEXT LAYER
   logic [2:0]             next_chain;
@@ -296,17 +307,31 @@ module twister_scheduler
   logic [SLOTS-1:0][1:0]  program_bank;
   logic [SLOTS-1:0][5:0]  program_address;
   logic [SLOTS-1:0][5:0]  program_shift;
+  logic [SLOTS-1:0]       program_parity;           // a copy of the row parity per slot
 
+  always_ff @(posedge clk) begin
+    if (preparing_first)
+      program_parity <= {SLOTS{header_row[0]}};
+  end
+
+  // Each slot maps both of its candidate columns and the row parity picks
+  // one at the end, so the parity copies drive only the last multiplexer.
   always_ff @(posedge clk) begin
     if (preparing_second) begin
       for (int e = 0; e < SLOTS; e++) begin
         automatic int k = e / 5;
-        automatic logic [2:0] column = next_row[0] ? ODD_COLUMNS[e] : EVEN_COLUMNS[e];
-        automatic int field = 5 * k + int'(column);
+        automatic logic [2:0] even_column = EVEN_COLUMNS[e];
+        automatic logic [2:0] odd_column = ODD_COLUMNS[e];
+        automatic logic [1:0] even_bank = word_bank(next_pages[k], even_column);
+        automatic logic [1:0] odd_bank = word_bank(next_pages[k], odd_column);
+        automatic logic [5:0] even_address = word_address(next_pages[k], even_column);
+        automatic logic [5:0] odd_address = word_address(next_pages[k], odd_column);
+        automatic logic [5:0] even_shift = next_shifts[6 * (5 * k + int'(even_column)) +: 6];
+        automatic logic [5:0] odd_shift = next_shifts[6 * (5 * k + int'(odd_column)) +: 6];
         program_zero[e] <= next_zero[k];
-        program_bank[e] <= word_bank(next_pages[k], column);
-        program_address[e] <= word_address(next_pages[k], column);
-        program_shift[e] <= next_shifts[6 * field +: 6];
+        program_bank[e] <= program_parity[e] ? odd_bank : even_bank;
+        program_address[e] <= program_parity[e] ? odd_address : even_address;
+        program_shift[e] <= program_parity[e] ? odd_shift : even_shift;
       end
     end
   end
@@ -412,8 +437,10 @@ module twister_scheduler
     end
   end
 
+  // The current layer follows the prepared one until it starts, so the
+  // start itself loads none of these registers.
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (!running) begin
       current_first <= next_first;
       current_final <= next_final;
       current_retiring <= next_retiring;
@@ -515,22 +542,25 @@ module twister_scheduler
   end
 
   // INGRESS WORDS
+  // A word is held from its acceptance until its grant. Its page is looked
+  // up in the cycle after acceptance and mapped to bank and address in the next.
   logic        ingress_hold;
+  logic        ingress_paged;
   logic        ingress_request;
   logic [2:0]  ingress_chain;
   logic [2:0]  ingress_column;
+  logic [5:0]  ingress_page;
   logic [1:0]  ingress_bank;
   logic [5:0]  ingress_request_address;
   logic        ingress_grant;
   logic        ingress_accept;
-  logic [5:0]  ingress_page;
 
   assign ingress_accept = word_valid && word_ready;
-  assign ingress_page = chain_loading_page[ingress_chain];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       ingress_hold <= 1'b0;
+      ingress_paged <= 1'b0;
       ingress_request <= 1'b0;
       word_ready <= 1'b0;
     end else begin
@@ -539,8 +569,12 @@ module twister_scheduler
       else if (ingress_grant)
         ingress_hold <= 1'b0;
       if (ingress_grant)
-        ingress_request <= 1'b0;
+        ingress_paged <= 1'b0;
       else if (ingress_hold)
+        ingress_paged <= 1'b1;
+      if (ingress_grant)
+        ingress_request <= 1'b0;
+      else if (ingress_paged)
         ingress_request <= 1'b1;
       word_ready <= ingress_grant || (!ingress_hold && !ingress_accept);
     end
@@ -555,7 +589,12 @@ module twister_scheduler
   end
 
   always_ff @(posedge clk) begin
-    if (ingress_hold && !ingress_request) begin
+    if (ingress_hold && !ingress_paged)
+      ingress_page <= chain_loading_page[ingress_chain];
+  end
+
+  always_ff @(posedge clk) begin
+    if (ingress_paged && !ingress_request) begin
       ingress_bank <= word_bank(ingress_page, ingress_column);
       ingress_request_address <= word_address(ingress_page, ingress_column);
     end
@@ -735,10 +774,21 @@ module twister_scheduler
   // RETIREMENT
   logic retire_sent;
 
+  // The push follows the start by a cycle, while the next layer's header
+  // still holds the started one.
+  logic retire_push;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      retire_push <= 1'b0;
+    else
+      retire_push <= start && next_retiring;
+  end
+
   twister_retire_queue u_retire_queue (
     .clk          (clk),
     .reset        (reset),
-    .push         (start && next_retiring),
+    .push         (retire_push),
     .push_chain   (next_chain),
     .push_row     (next_row),
     .push_mask    (next_retire_mask),
@@ -754,10 +804,30 @@ module twister_scheduler
   );
 
   // EGRESS ROOM
-  // Room is reserved when a layer is selected and returned two cycles after
-  // each descriptor is taken, by which time egress_room has counted it.
+  // Room is reserved in the cycle after a layer is selected, before any
+  // chain's readiness can use it again, and returned two cycles after each
+  // descriptor is taken, by which time egress_room has counted it.
   logic [4:0] reserved;
+  logic [4:0] reserved_next;
+  logic [2:0] reserve_held;
   logic [1:0] sent_delay;
+
+  logic [2:0] reserve_amount;
+
+  always_comb begin
+    reserve_amount = 3'd0;
+    for (int c = 0; c < CHAINS; c++)
+      reserve_amount = reserve_amount | (chain_selected[c] ? chain_needed[c] : 3'd0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      reserve_held <= 3'd0;
+    else
+      reserve_held <= reserve_amount;
+  end
+
+  assign reserved_next = reserved + 5'(reserve_held) - 5'(sent_delay[1]);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -766,8 +836,8 @@ module twister_scheduler
       room_free <= 5'd0;
     end else begin
       sent_delay <= {sent_delay[0], retire_sent};
-      reserved <= reserved + (select ? 5'(chain_needed[select_chain]) : 5'd0) - 5'(sent_delay[1]);
-      room_free <= 5'(egress_room) > reserved ? 5'(egress_room) - reserved : 5'd0;
+      reserved <= reserved_next;
+      room_free <= 5'(egress_room) > reserved_next ? 5'(egress_room) - reserved_next : 5'd0;
     end
   end
 
