@@ -42,7 +42,9 @@
       "+test=reset",
       "+test=parity",
       "+test=quota",
-      "+test=short"
+      "+test=short",
+      "+test=single +chain_shift=1",
+      "+test=reset +reset_cycles=1 +chain_shift=3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -14,7 +14,6 @@ module twister_tb;
 
   // RESET AND WATCHDOG
   localparam int INITIAL_RESET_CYCLES = 24;
-  localparam int MID_RESET_CYCLES = 10;
   localparam int RESET_TREE_DEPTH = 4;  // deepest reset tree the interface allows
   localparam int STALL_LIMIT = 20000;
   localparam int DRAIN_CYCLES = 400;
@@ -53,6 +52,8 @@ module twister_tb;
   int max_cycles;
   int reset_beat;
   int reset_output;
+  int reset_cycles;
+  int chain_shift;
   bit two_phases;
   bit steady_output;
   bit long_stalls;
@@ -81,6 +82,9 @@ module twister_tb;
 
   // CHECKER STATE
   bit started;
+  bit awaiting_reset;
+  int edges_since_assert;
+  bit ports_closed_seen;
   int output_phase;
   int chain_pointer [0:CHAINS-1];
   int error_pointer;
@@ -143,6 +147,10 @@ module twister_tb;
     return value;
   endfunction
 
+  function automatic logic [2:0] moved_chain(input logic [2:0] chain);
+    return (chain < 3'(CHAINS)) ? 3'((int'(chain) + chain_shift) % CHAINS) : chain;
+  endfunction
+
   function automatic string beat_text(input logic [20:0] beat);
     return $sformatf("data %04h chain %0d type %0d last %0d", beat[15:0], beat[18:16], beat[19], beat[20]);
   endfunction
@@ -200,11 +208,14 @@ module twister_tb;
     if (!found) begin
       stop_with_failure({name, " is missing or has no end word"});
     end
+    for (int i = 0; i < input_length[phase]; i++) begin
+      input_words[phase*INPUT_DEPTH+i][42:40] = moved_chain(input_words[phase*INPUT_DEPTH+i][42:40]);
+    end
 
     expect_length[phase] = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       int base;
-      base = (phase * CHAINS + chain) * CHAIN_DEPTH;
+      base = (phase * CHAINS + int'(moved_chain(3'(chain)))) * CHAIN_DEPTH;
       for (int i = 0; i < CHAIN_DEPTH; i++) begin
         expect_chain[base+i] = '0;
       end
@@ -213,7 +224,10 @@ module twister_tb;
       found = 0;
       for (int i = 0; i < CHAIN_DEPTH && !found; i++) begin
         found = (expect_chain[base+i] == EXPECT_END);
-        expect_length[phase] += found ? 0 : 1;
+        if (!found) begin
+          expect_chain[base+i][18:16] = moved_chain(expect_chain[base+i][18:16]);
+          expect_length[phase]++;
+        end
       end
       if (!found) begin
         stop_with_failure({name, " is missing or has no end word"});
@@ -228,6 +242,9 @@ module twister_tb;
     found = 0;
     for (int i = 0; i < ERROR_DEPTH && !found; i++) begin
       found = (expect_error[phase*ERROR_DEPTH+i] == EXPECT_END);
+      if (!found) begin
+        expect_error[phase*ERROR_DEPTH+i][18:16] = moved_chain(expect_error[phase*ERROR_DEPTH+i][18:16]);
+      end
     end
     if (!found) begin
       stop_with_failure({name, " is missing or has no end word"});
@@ -248,6 +265,15 @@ module twister_tb;
     if (!$value$plusargs("max_cycles=%d", max_cycles)) begin
       max_cycles = 400000;
     end
+    if (!$value$plusargs("chain_shift=%d", chain_shift)) begin
+      chain_shift = 0;
+    end
+    if (!$value$plusargs("reset_cycles=%d", reset_cycles)) begin
+      reset_cycles = 10;
+    end
+    if (chain_shift < 0 || chain_shift >= CHAINS || reset_cycles < 1) begin
+      stop_with_failure("chain_shift or reset_cycles out of range");
+    end
     two_phases = (test_name == "reset");
     steady_output = (test_name == "workload");
     long_stalls = (test_name == "backpressure");
@@ -266,8 +292,8 @@ module twister_tb;
     if (reset_beat >= input_length[0]) begin
       stop_with_failure("reset_beat lies beyond the first phase");
     end
-    $display("test %s: %0d input beats, seed %0d, period %0.3f ns", test_name, input_length[0] + input_length[1],
-             seed, period_ns);
+    $display("test %s: %0d input beats, seed %0d, chains moved by %0d, period %0.3f ns", test_name,
+             input_length[0] + input_length[1], seed, chain_shift, period_ns);
 
     // input side
     passed = 1'b0;
@@ -293,6 +319,9 @@ module twister_tb;
 
     // output side
     started = 1'b0;
+    awaiting_reset = 1'b1;
+    edges_since_assert = 0;
+    ports_closed_seen = 1'b0;
     output_phase = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       chain_pointer[chain] = 0;
@@ -391,7 +420,13 @@ module twister_tb;
         sending <= 1'b1;
         input_pointer <= 0;
         accepted_beats <= 0;
-        offer(input_phase, 0);
+
+        // A pulse shorter than the reset tree may reach the ports after its release, so the sender waits it out.
+        if (input_phase == 1 && reset_cycles < RESET_TREE_DEPTH) begin
+          wait_count <= RESET_TREE_DEPTH - 1;
+        end else begin
+          offer(input_phase, 0);
+        end
       end
       reset_countdown <= reset_countdown - 1;
 
@@ -404,7 +439,7 @@ module twister_tb;
       sending <= 1'b0;
       drive_idle();
       input_phase <= 1;
-      reset_countdown <= MID_RESET_CYCLES;
+      reset_countdown <= reset_cycles;
 
     // beat accepted
     end else if (sending && in_valid && in_ready) begin
@@ -601,8 +636,25 @@ module twister_tb;
       stop_with_failure($sformatf("in_ready %b and out_valid %b while in reset", in_ready, out_valid));
     end
 
+    // reset pulse seen
+    if (!rst_n && reset_low_edges == 0) begin
+      awaiting_reset = 1'b1;
+      edges_since_assert = 0;
+      ports_closed_seen = 1'b0;
+    end else if (awaiting_reset) begin
+      edges_since_assert++;
+    end
+
+    // ports closed at least once, however short the pulse
+    if (awaiting_reset && edges_since_assert >= 1 && edges_since_assert <= RESET_TREE_DEPTH) begin
+      ports_closed_seen |= (in_ready === 1'b0 && out_valid === 1'b0);
+      if (edges_since_assert == RESET_TREE_DEPTH && !ports_closed_seen) begin
+        stop_with_failure("in_ready and out_valid never both fell during the reset");
+      end
+    end
+
     // outputs held while stalled
-    if (started && hold_pending && reset_low_edges == 0) begin
+    if (started && hold_pending && !awaiting_reset) begin
       if (out_valid !== 1'b1) begin
         stop_with_failure("out_valid fell before its beat was taken");
       end
@@ -613,25 +665,30 @@ module twister_tb;
     hold_pending = (out_valid === 1'b1) && !out_ready;
     hold_beat = beat;
 
-    // epoch starts at each release
-    if (rst_n && reset_low_edges > 0) begin
-      started = 1'b1;
-      output_phase = input_phase;
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        chain_pointer[chain] = 0;
-      end
-      error_pointer = 0;
-      packet_open = 1'b0;
-      expect_reset_packet = 1'b1;
-      hold_pending = 1'b0;
-    end
-
     // output beat taken
-    if (started && out_valid === 1'b1 && out_ready) begin
+    // Until the logic is in reset, beats still belong to the traffic before it. The reset status packet then
+    // opens the new epoch, and any other beat in its place fails.
+    if (out_valid === 1'b1 && out_ready) begin
       output_progress = cycle;
       last_output_cycle = cycle;
-      output_beats++;
-      check_beat(beat);
+      if (awaiting_reset && beat == 21'h08_8000 && (edges_since_assert >= 1 || !started)) begin
+        started = 1'b1;
+        awaiting_reset = 1'b0;
+        output_phase = input_phase;
+        for (int chain = 0; chain < CHAINS; chain++) begin
+          chain_pointer[chain] = 0;
+        end
+        error_pointer = 0;
+        packet_open = 1'b0;
+        expect_reset_packet = 1'b1;
+        output_beats++;
+        check_beat(beat);
+      end else if (awaiting_reset && edges_since_assert >= RESET_TREE_DEPTH) begin
+        stop_with_failure($sformatf("first beat after the reset is not the reset status packet (%s)", beat_text(beat)));
+      end else if (started) begin
+        output_beats++;
+        check_beat(beat);
+      end
     end
 
     // state the reset trigger reads
@@ -646,7 +703,7 @@ module twister_tb;
     end
 
     // end of run
-    if (input_done && !packet_open && !expect_reset_packet && streams_complete(output_phase)) begin
+    if (input_done && !awaiting_reset && !packet_open && !expect_reset_packet && streams_complete(output_phase)) begin
       drain_count++;
       if (drain_count == DRAIN_CYCLES) begin
         $display("test %s: %0d output beats in %0d packets, last beat in cycle %0d", test_name, output_beats,
