@@ -118,6 +118,7 @@ module twister
   logic [3:0]             bank_read_valid;
   logic [1:0][5:0]        pair_read_address;
   logic [3:0]             bank_writeback_valid;
+  logic [3:0]             bank_writeback_early;
   logic [1:0][5:0]        pair_writeback_address;
   logic [3:0]             bank_ingress_valid;
   logic [5:0]             ingress_address;
@@ -174,6 +175,7 @@ module twister
     .bank_read_valid        (bank_read_valid),
     .pair_read_address      (pair_read_address),
     .bank_writeback_valid   (bank_writeback_valid),
+    .bank_writeback_early   (bank_writeback_early),
     .pair_writeback_address (pair_writeback_address),
     .bank_ingress_valid     (bank_ingress_valid),
     .ingress_address        (ingress_address),
@@ -207,10 +209,12 @@ module twister
   twister_posterior_bank u_bank_0 (
     .clk               (clk),
     .reset             (reset_west_channel),
+    .scan_en           (scan_en),
     .read_valid        (bank_read_valid[0]),
     .read_address      (pair_read_address[0]),
     .writeback_valid   (bank_writeback_valid[0]),
     .writeback_address (pair_writeback_address[0]),
+    .writeback_early   (bank_writeback_early[0]),
     .writeback_word    (write_word),
     .ingress_valid     (bank_ingress_valid[0]),
     .ingress_address   (ingress_address),
@@ -223,10 +227,12 @@ module twister
   twister_posterior_bank u_bank_1 (
     .clk               (clk),
     .reset             (reset_west_channel),
+    .scan_en           (scan_en),
     .read_valid        (bank_read_valid[1]),
     .read_address      (pair_read_address[0]),
     .writeback_valid   (bank_writeback_valid[1]),
     .writeback_address (pair_writeback_address[0]),
+    .writeback_early   (bank_writeback_early[1]),
     .writeback_word    (write_word),
     .ingress_valid     (bank_ingress_valid[1]),
     .ingress_address   (ingress_address),
@@ -239,10 +245,12 @@ module twister
   twister_posterior_bank u_bank_2 (
     .clk               (clk),
     .reset             (reset_east_channel),
+    .scan_en           (scan_en),
     .read_valid        (bank_read_valid[2]),
     .read_address      (pair_read_address[1]),
     .writeback_valid   (bank_writeback_valid[2]),
     .writeback_address (pair_writeback_address[1]),
+    .writeback_early   (bank_writeback_early[2]),
     .writeback_word    (write_word),
     .ingress_valid     (bank_ingress_valid[2]),
     .ingress_address   (ingress_address),
@@ -255,10 +263,12 @@ module twister
   twister_posterior_bank u_bank_3 (
     .clk               (clk),
     .reset             (reset_east_channel),
+    .scan_en           (scan_en),
     .read_valid        (bank_read_valid[3]),
     .read_address      (pair_read_address[1]),
     .writeback_valid   (bank_writeback_valid[3]),
     .writeback_address (pair_writeback_address[1]),
+    .writeback_early   (bank_writeback_early[3]),
     .writeback_word    (write_word),
     .ingress_valid     (bank_ingress_valid[3]),
     .ingress_address   (ingress_address),

@@ -18,7 +18,7 @@ module twister_chain
 
   // SCHEDULER EVENTS
   input  logic                   selected,
-  input  logic                   advance,             // second cycle after selection
+  input  logic                   advance,             // cycle after selection
   input  logic                   started,
   input  logic [4:0]             room,                // egress descriptors not reserved
   input  logic                   boundary_any,        // engine idle, every row parity fits
@@ -305,11 +305,12 @@ module twister_chain
   // The guard is judged one layer ahead here and exactly at the boundary.
   assign guard_soon = since_last >= 6'(GUARD_CYCLES - SLOTS);
 
+  // With 32 lanes the passes alternate, so a record slot recurs two layers later.
   always_comb begin
     settle_ok = 1'b1;
     if (lag != 3'd0 && record_now == last_record && since_last < 6'(RECORD_SETTLE))
       settle_ok = 1'b0;
-    if (lag != 3'd0 && record_now == prev_record && since_prev < 6'(RECORD_SETTLE))
+    if (LANES == 32 && lag != 3'd0 && record_now == prev_record && since_prev < 6'(RECORD_SETTLE))
       settle_ok = 1'b0;
   end
 

@@ -18,8 +18,7 @@ package twister_pkg;
   localparam int PAGES = EVEN_PAGES + ODD_PAGES;
 
   // CHECK STORE
-  localparam int STAGE_BUFFERS = 1;          // staged layers the check store can hold
-  localparam int STAGE_FREE_CYCLES = 2;      // from a staged layer's start to a new request
+  localparam int STAGE_FREE_CYCLES = 2;      // from a staged layer's start until its buffer takes a request
   localparam int RECORD_SETTLE = 36;         // from a layer start until its records are written
 
   // PAGE MAPPING

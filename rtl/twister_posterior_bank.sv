@@ -2,10 +2,12 @@
 module twister_posterior_bank (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         read_valid,          // decoder read
   input  logic [5:0]   read_address,
   input  logic         writeback_valid,     // decoder write-back
   input  logic [5:0]   writeback_address,
+  input  logic         writeback_early,     // a write-back command follows next cycle
   input  logic [447:0] writeback_word,      // one cycle ahead of the command
   input  logic         ingress_valid,
   input  logic [5:0]   ingress_address,
@@ -24,9 +26,36 @@ module twister_posterior_bank (
   logic [255:0] read_low;
   logic [255:0] read_high;
   logic [511:0] write_full;
+  logic         read_clear;
+  logic         clk_hold;
+  logic         clk_write;
+  logic         clk_read;
+
+  // CLOCK GATES
+  // The three word registers clock only in the cycles that load them.
+  twister_clock_gate u_clock_gate_hold (
+    .clk         (clk),
+    .enable      (writeback_early | reset),
+    .test_enable (scan_en),
+    .clk_gated   (clk_hold)
+  );
+
+  twister_clock_gate u_clock_gate_write (
+    .clk         (clk),
+    .enable      (writeback_valid | ingress_valid | reset),
+    .test_enable (scan_en),
+    .clk_gated   (clk_write)
+  );
+
+  twister_clock_gate u_clock_gate_read (
+    .clk         (clk),
+    .enable      (read_done | read_clear | reset),
+    .test_enable (scan_en),
+    .clk_gated   (clk_read)
+  );
 
   // WRITE-BACK DATA (E23)
-  always_ff @(posedge clk)
+  always_ff @(posedge clk_hold)
     writeback_hold <= writeback_word;
 
   // MACRO COMMAND (E24)
@@ -51,7 +80,7 @@ module twister_posterior_bank (
       macro_address <= read_address;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_write) begin
     if (ingress_valid)
       macro_data <= ingress_word;
     else
@@ -80,16 +109,20 @@ module twister_posterior_bank (
   );
 
   // OUTPUT REGISTER (E1)
-  // The word is cleared when the bank was not read, so a pair's bus is the OR of its two banks.
+  // The word is cleared in the cycle after a read and in reset, so a pair's
+  // bus is the OR of its two banks.
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       read_done <= 1'b0;
-    else
+      read_clear <= 1'b0;
+    end else begin
       read_done <= macro_enable & ~macro_write;
+      read_clear <= read_done;
+    end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_done)
+  always_ff @(posedge clk_read) begin
+    if (read_done && !reset)
       read_word <= {read_high[191:0], read_low};
     else
       read_word <= '0;

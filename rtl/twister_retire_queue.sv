@@ -95,8 +95,8 @@ module twister_retire_queue
     end else if (send_status) begin
       retire_valid <= 1'b1;
       current_mask <= entry_mask[read_pointer];
-    end else if (output_free) begin
-      retire_valid <= 1'b0;
+    end else begin
+      retire_valid <= retire_valid && !retire_ready;
     end
   end
 

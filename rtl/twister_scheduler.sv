@@ -43,6 +43,7 @@ module twister_scheduler
   output logic [3:0]                         bank_read_valid,
   output logic [1:0][5:0]                    pair_read_address,
   output logic [3:0]                         bank_writeback_valid,
+  output logic [3:0]                         bank_writeback_early,
   output logic [1:0][5:0]                    pair_writeback_address,
   output logic [3:0]                         bank_ingress_valid,
   output logic [5:0]                         ingress_address,
@@ -254,7 +255,7 @@ module twister_scheduler
       header_chain <= select_chain;
   end
 
-  // A one-hot copy of the chosen chain drives the chains' advance.
+  // ADVANCE
   logic [CHAINS-1:0] header_select;
 
   always_ff @(posedge clk) begin
@@ -346,47 +347,31 @@ module twister_scheduler
   end
 
   // STAGING
-  // A staged layer's buffer takes a new request STAGE_FREE_CYCLES after the
-  // layer starts. The check store drops stage_done after a request, so
-  // stage_done is ignored in the two cycles that follow one.
-  logic                            stage_wanted;
-  logic                            staged;
-  logic                            stage_request;
-  logic                            stage_full;
-  logic                            stage_recent;
-  logic [1:0]                      stage_count;
-  logic [STAGE_FREE_CYCLES-2:0]    stage_release;
-  logic                            stage_freed;
-  logic                            stage_clear;
+  // A layer's records are requested in the cycle after its selection. The
+  // selection follows the previous layer's start, so the request reaches the
+  // check store STAGE_FREE_CYCLES or more after that start, when the previous
+  // records have left the buffer. The check store lowers stage_done only a
+  // cycle after a request, so stage_done is ignored in that cycle and the next.
+  logic stage_request;
+  logic stage_recent;
+  logic staged;
+  logic stage_clear;
 
-  assign stage_freed = stage_release[STAGE_FREE_CYCLES-2];
-  assign stage_full = stage_count - 2'(stage_freed) == 2'(STAGE_BUFFERS);
-  assign stage_request = !stage_full && ((preparing_first && !header_first) || stage_wanted);
+  assign stage_request = preparing_first && !header_first;
   assign stage_clear = stage_done && !stage_valid && !stage_recent;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       stage_valid <= 1'b0;
       stage_recent <= 1'b0;
-      stage_wanted <= 1'b0;
       staged <= 1'b0;
-      stage_count <= 2'd0;
-      stage_release <= '0;
     end else begin
       stage_valid <= stage_request;
       stage_recent <= stage_valid;
-      if (preparing_first)
-        stage_wanted <= !header_first && stage_full;
-      else if (stage_request)
-        stage_wanted <= 1'b0;
       if (stage_request)
         staged <= 1'b1;
       else if (start)
         staged <= 1'b0;
-      stage_count <= stage_count + 2'(stage_request) - 2'(stage_freed);
-      stage_release[0] <= start && !next_first;
-      for (int i = 1; i < STAGE_FREE_CYCLES - 1; i++)
-        stage_release[i] <= stage_release[i-1];
     end
   end
 
@@ -394,9 +379,6 @@ module twister_scheduler
     if (preparing_first) begin
       stage_record <= header_record;
       stage_pass <= header_pass;
-    end else if (stage_request) begin
-      stage_record <= next_record;
-      stage_pass <= next_pass;
     end
   end
 
@@ -688,12 +670,14 @@ module twister_scheduler
     if (reset) begin
       bank_read_valid <= 4'd0;
       bank_writeback_valid <= 4'd0;
+      bank_writeback_early <= 4'd0;
       bank_ingress_valid <= 4'd0;
       bank_egress_valid <= 4'd0;
     end else begin
       for (int b = 0; b < 4; b++) begin
         bank_read_valid[b] <= read_now && slot_bank == 2'(b);
         bank_writeback_valid[b] <= writeback_now && writeback_bank == 2'(b);
+        bank_writeback_early[b] <= delay_valid[WRITE_LATENCY-2] && delay_bank[WRITE_LATENCY-2] == 2'(b);
         bank_ingress_valid[b] <= ingress_grant && ingress_bank == 2'(b);
         bank_egress_valid[b] <= egress_grant && egress_bank == 2'(b);
       end
@@ -851,6 +835,16 @@ module twister_scheduler
   end
 
   logic [6:0] pages_held;
+  logic [5:0] since_staged_start;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      since_staged_start <= 6'd63;
+    else if (start && !next_first)
+      since_staged_start <= 6'd1;
+    else if (since_staged_start != 6'd63)
+      since_staged_start <= since_staged_start + 6'd1;
+  end
 
   always_comb begin
     pages_held = 7'(free_count);
@@ -868,6 +862,8 @@ module twister_scheduler
         else $error("write-back in the pair being read");
       assert (reserved <= 5'd16)
         else $error("egress room over-reserved");
+      assert (!stage_valid || since_staged_start >= 6'(STAGE_FREE_CYCLES))
+        else $error("staging request while the buffer holds the previous records");
       for (int i = 0; i < WRITE_LATENCY; i++) begin
         assert (!(read_now && delay_valid[i] && delay_bank[i] == slot_bank && delay_address[i] == slot_address))
           else $error("read of a word whose write-back is in flight");
