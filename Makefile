@@ -124,7 +124,7 @@ early: $(BUILD_DIR)/placed.def
 
 # LAYOUT PICTURE
 picture: $(BUILD_DIR)/placed.def
-	PICTURE_DEF=$< PICTURE_PNG=$(abspath $(BUILD_DIR))/layout.png PICTURE_WIDTH=1200 \
+	PICTURE_DEF=$< PICTURE_PNG=$(abspath $(BUILD_DIR))/layout.png PICTURE_WIDTH=900 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -gui scripts/layout_picture.tcl
 
 # PIN TABLE

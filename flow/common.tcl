@@ -24,6 +24,7 @@ proc read_timing {} {
   foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
     read_liberty -corner fast $lib
   }
+  set_dont_use $::env(LAYOUT_DONT_USE)
 }
 
 # STRICT QUERIES

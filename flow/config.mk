@@ -29,6 +29,9 @@ export SYNTH_SDC = constraints/flow.sdc
 # The fractional-drive cells stay out as in the kit's reference flow, which bars them to ease routing congestion.
 export SYNTH_DONT_USE = DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF* *x1p*_ASAP7* *xp*_ASAP7*
 
+# Layout repairs keep to the same cells, but for the scan flops, which the layout puts in itself.
+export LAYOUT_DONT_USE = $(filter-out SDF*,$(SYNTH_DONT_USE))
+
 # FLOORPLAN
 export CORE_UTILIZATION = 48
 export CORE_ASPECT = 5.0
@@ -91,5 +94,6 @@ export SCAN_STRIPE = 5.4
 export SIGNAL_LAYERS = M2-M7
 export CLOCK_LAYERS = M4-M7
 
-# The placer spreads the cells to this density; at 48% of the core with macros taken out, the rows are about 70% full.
+# The lanes and the centre may pack to this density around the rotators, which keeps the 448-bit words short;
+# the rows average about 45% once the macros are taken out, and the global route then shows no overflow.
 export PLACE_DENSITY = 0.72

@@ -49,7 +49,7 @@ foreach inst [block_macros] {
   }
 }
 
-# Nets whose pins lie on both sides of a column have to cross it.
+# Nets with pins on both sides of a column's middle have to cross it; the macro's own pins count on their edge's side.
 set report [open $reports/congestion.txt w]
 puts $report [format "overflow %d tracks in %d gcell layers" $overflow $full_cells]
 puts $report "column, its x range in um, the nets that must cross it, then for each horizontal layer the tracks used of those offered on the cut, over the macros and in the strip above"
@@ -57,6 +57,7 @@ foreach key [lsort -integer -index 0 [dict keys $columns]] {
   lassign $key x0 x1
   lassign [dict get $columns $key] name top
   set crossing 0
+  set middle [expr {($x0 + $x1) / 2}]
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
       continue
@@ -69,17 +70,17 @@ foreach key [lsort -integer -index 0 [dict keys $columns]] {
         set box [[$pin getInst] getBBox]
         set px [expr {([$box xMin] + [$box xMax]) / 2}]
       }
-      if {$px < $x0} {
+      if {$px < $middle} {
         set west 1
-      } elseif {$px > $x1} {
+      } else {
         set east 1
       }
     }
     foreach pin [$net getBTerms] {
       set box [$pin getBBox]
-      if {[$box xMax] < $x0} {
+      if {[$box xMax] < $middle} {
         set west 1
-      } elseif {[$box xMin] > $x1} {
+      } else {
         set east 1
       }
     }

@@ -12,6 +12,12 @@ buffer_ports
 estimate_parasitics -placement
 repair_design
 
+# SETUP REPAIR
+# Ideal clocks still, so this mends logic and wires only; the clock tree stage repairs again.
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring

@@ -13,12 +13,46 @@ set prefix $reports/place_$mode
 # SETUP AT THE SLOW CORNER
 report_checks -corner slow -path_delay max -group_count 20 -fields {slew capacitance fanout} -digits 1 > ${prefix}_setup.rpt
 report_checks -corner slow -path_delay max -group_count 1000 -endpoint_count 1 -format end -digits 1 > ${prefix}_setup_ends.rpt
-report_wns -max -digits 1 > ${prefix}_wns.rpt
+report_worst_slack -max -digits 1 > ${prefix}_wns.rpt
 report_tns -max -digits 1 > ${prefix}_tns.rpt
+
+# WORST ENDS BY UNIT
+# The thousand worst ends, grouped by the unit that holds the end register.
+proc unit_of {name} {
+  set name [regsub {/[^/]+$} [string map {\\ {}} $name] {}]
+  if {[string match u_datapath.group* $name]} {
+    return [expr {[string match *.u_lane.* $name] ? "lanes" : "lane group control"}]
+  }
+  set parts [split [regsub -all {\[[^]]*\]} $name {}] .]
+  if {[lindex $parts 0] eq "u_datapath" && [llength $parts] > 2} {
+    return [join [lrange $parts 0 1] .]
+  }
+  return [expr {[llength $parts] > 1 ? [lindex $parts 0] : "ports"}]
+}
+set ends [open ${prefix}_setup_ends.rpt]
+array set unit_count {}
+array set unit_worst {}
+while {[gets $ends line] >= 0} {
+  if {![regexp {^(\S+) \(\S+\)\s+[-\d.]+\s+[-\d.]+\s+([-\d.]+)} $line -> end slack]} {
+    continue
+  }
+  set unit [unit_of $end]
+  incr unit_count($unit)
+  if {![info exists unit_worst($unit)] || $slack < $unit_worst($unit)} {
+    set unit_worst($unit) $slack
+  }
+}
+close $ends
+set units [open ${prefix}_setup_units.txt w]
+puts $units [format "%-32s %6s %10s" unit ends worst_ps]
+foreach unit [lsort -command {apply {{a b} {expr {$::unit_worst($a) < $::unit_worst($b) ? -1 : 1}}}} [array names unit_worst]] {
+  puts $units [format "%-32s %6d %10.1f" $unit $unit_count($unit) $unit_worst($unit)]
+}
+close $units
 
 # HOLD AT THE FAST CORNER
 report_checks -corner fast -path_delay min -group_count 20 -digits 1 > ${prefix}_hold.rpt
-report_wns -min -digits 1 > ${prefix}_hold_wns.rpt
+report_worst_slack -min -digits 1 > ${prefix}_hold_wns.rpt
 report_tns -min -digits 1 > ${prefix}_hold_tns.rpt
 
 # SLEW, CAPACITANCE AND FANOUT

@@ -17,23 +17,44 @@ if {$flop_count < $chain_count} {
 }
 
 # CHAIN ORDER
-# Each chain takes an equal share of the flops from west to east, and runs through its band in stripes from north to south, turning at each end.
+# Each chain takes an equal share of the flops from west to east and snakes through its band in stripes.
+# It ends in the stripe nearest the north edge, at the end nearer its scan output, so that the functional path
+# from its last flop to the port stays short; the long wire goes to the first flop, which only shift times.
 # The sort is stable, so sorting along the stripe first and by stripe second gives the snake.
 set stripe [to_dbu $::env(SCAN_STRIPE)]
 set by_x [lsort -integer -index 1 $flops]
+set die_top [[$block getDieArea] yMax]
+
+proc snake {members stripe turn} {
+  set keyed {}
+  foreach flop $members {
+    lassign $flop inst x y
+    set row [expr {$y / $stripe}]
+    set along [expr {($row + $turn) % 2 ? -$x : $x}]
+    lappend keyed [list $inst $row $along $x $y]
+  }
+  return [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
+}
+
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set first [expr {$chain * $flop_count / $chain_count}]
   set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
-  set keyed {}
-  foreach flop [lrange $by_x $first $last] {
-    lassign $flop inst x y
-    set row [expr {-($y / $stripe)}]
-    set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $inst $row $along]
+  set members [lrange $by_x $first $last]
+  set port [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+  set port_x [expr {([$port xMin] + [$port xMax]) / 2}]
+  set best {}
+  set best_distance {}
+  foreach turn {0 1} {
+    set ordered [snake $members $stripe $turn]
+    lassign [lindex $ordered end] inst row along x y
+    set distance [expr {abs($x - $port_x) + ($die_top - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $ordered
+      set best_distance $distance
+    }
   }
-  set ordered [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
-  lappend chains [lmap flop $ordered {lindex $flop 0}]
+  lappend chains [lmap flop $best {lindex $flop 0}]
 }
 
 # OUTPUT NETS

@@ -108,14 +108,21 @@ verdict bus_strips [expr {$strips == 2}] "$strips soft blockages over the pair c
 
 # PINS
 # Every port sits on the edge and layer that the pin table gives, and none on the east or west edge.
+# Its offset from the die's centre line, taken on the nearest M5 track, is the table's to within a track.
+set m5_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+set m5_origin [lindex $m5_tracks 0]
+set m5_pitch [expr {[lindex $m5_tracks 1] - $m5_origin}]
+set centre [expr {$m5_origin + round(([$die xMax] / 2.0 - $m5_origin) / $m5_pitch) * $m5_pitch}]
 set table [open flow/pins.csv]
 array set planned_edge {}
+array set planned_offset {}
 while {[gets $table line] >= 0} {
   if {[string match #* $line] || [string match port,* $line]} {
     continue
   }
   lassign [split $line ,] port direction edge layer offset
   set planned_edge($port) [list $edge $layer]
+  set planned_offset($port) $offset
 }
 close $table
 set pin_faults {}
@@ -138,11 +145,14 @@ foreach bterm [$block getBTerms] {
   } else {
     set edge other
   }
+  set offset [um [expr {([$box xMin] + [$box xMax]) / 2.0 - $centre}]]
   if {[list $edge $layer] ne $planned_edge($name)} {
     lappend pin_faults "$name on $edge $layer"
+  } elseif {abs($offset - $planned_offset($name)) > [um $m5_pitch]} {
+    lappend pin_faults [format "%s at %.3f um from the centre line" $name $offset]
   }
 }
-verdict pins [expr {[llength $pin_faults] == 0}] [expr {[llength $pin_faults] ? [lrange $pin_faults 0 9] : "all ports on their planned edge on M5"}]
+verdict pins [expr {[llength $pin_faults] == 0}] [expr {[llength $pin_faults] ? [lrange $pin_faults 0 9] : "all ports on their planned edge, layer and offset"}]
 
 # SCAN CHAINS
 # Each chain is traced from its scan input to its scan output, hop by hop from a flop's QN to the next flop's SI.
