@@ -3,7 +3,7 @@ open_stage 5_taps
 set block [ord::get_db_block]
 
 # SCAN FLOPS
-# The scan flop has two pins more, so each flop is made anew under its own name, with its connections and group.
+# The scan flop has two pins more, so each flop is made anew under its own name with its connections.
 # Every plain flop has QN, and so has the kit's scan flop of the same drive, so the swap keeps each register's polarity.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
@@ -13,7 +13,6 @@ foreach inst [$block getInsts] {
   }
   set twin [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]
   set name [$inst getName]
-  set group [$inst getGroup]
   set nets {}
   foreach pin {CLK D QN} {
     lappend nets $pin [[$inst findITerm $pin] getNet]
@@ -26,9 +25,6 @@ foreach inst [$block getInsts] {
     }
   }
   [$scan_flop findITerm SE] connect $scan_enable
-  if {$group ne "NULL"} {
-    $group addInst $scan_flop
-  }
   incr swapped
 }
 
