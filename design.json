@@ -43,7 +43,7 @@
       "+test=parity",
       "+test=quota",
       "+test=short",
-      "+test=single +chain_shift=1",
+      "+test=short +chain_shift=1 +passes=5",
       "+test=reset +reset_cycles=1 +chain_shift=3"
     ]
   },

@@ -54,6 +54,7 @@ module twister_tb;
   int reset_output;
   int reset_cycles;
   int chain_shift;
+  int passes;
   bit two_phases;
   bit steady_output;
   bit long_stalls;
@@ -76,6 +77,8 @@ module twister_tb;
   int reset_countdown;
   bit sending;
   bit input_done;
+  int pass_index;
+  bit after_reset;
   logic [31:0] random_state;
   logic [31:0] ready_state;
   int ready_count;
@@ -104,6 +107,7 @@ module twister_tb;
   int output_beats_seen;
   logic [20:0] hold_beat;
   int drain_count;
+  int passes_done;
 
   // SUSTAINED FIGURE
   int position8_cycle [0:CHAINS-1];
@@ -271,10 +275,14 @@ module twister_tb;
     if (!$value$plusargs("reset_cycles=%d", reset_cycles)) begin
       reset_cycles = 10;
     end
-    if (chain_shift < 0 || chain_shift >= CHAINS || reset_cycles < 1) begin
-      stop_with_failure("chain_shift or reset_cycles out of range");
+    if (!$value$plusargs("passes=%d", passes)) begin
+      passes = 1;
     end
     two_phases = (test_name == "reset");
+    if (chain_shift < 0 || chain_shift >= CHAINS || reset_cycles < 1 || passes < 1
+        || (passes > 1 && (two_phases || test_name == "workload"))) begin
+      stop_with_failure("chain_shift, reset_cycles or passes out of range for this test");
+    end
     steady_output = (test_name == "workload");
     long_stalls = (test_name == "backpressure");
     scramble_input = (test_name != "workload");
@@ -312,6 +320,8 @@ module twister_tb;
     reset_countdown = INITIAL_RESET_CYCLES;
     sending = 1'b0;
     input_done = 1'b0;
+    pass_index = 0;
+    after_reset = 1'b0;
     random_state = 32'h1234_5678 ^ (seed * 32'h9e37_79b9);
     out_ready = 1'b1;
     ready_state = 32'h8765_4321 ^ (seed * 32'h85eb_ca6b);
@@ -345,6 +355,7 @@ module twister_tb;
     output_inside_packet = 1'b0;
     output_beats_seen = 0;
     drain_count = 0;
+    passes_done = 0;
     decoded_count = 0;
   end
 
@@ -422,7 +433,7 @@ module twister_tb;
         accepted_beats <= 0;
 
         // A pulse shorter than the reset tree may reach the ports after its release, so the sender waits it out.
-        if (input_phase == 1 && reset_cycles < RESET_TREE_DEPTH) begin
+        if (after_reset && reset_cycles < RESET_TREE_DEPTH) begin
           wait_count <= RESET_TREE_DEPTH - 1;
         end else begin
           offer(input_phase, 0);
@@ -439,6 +450,19 @@ module twister_tb;
       sending <= 1'b0;
       drive_idle();
       input_phase <= 1;
+      after_reset <= 1'b1;
+      reset_countdown <= reset_cycles;
+
+    // next pass on the chains moved by one
+    end else if (input_done && passes_done > pass_index) begin
+      rst_n <= 1'b0;
+      drive_idle();
+      input_done <= 1'b0;
+      after_reset <= 1'b1;
+      pass_index <= pass_index + 1;
+      chain_shift = (chain_shift + 1) % CHAINS;
+      load_phase(0);
+      $display("cycle %0d: pass %0d of %0d, chains moved by %0d", cycle, pass_index + 2, passes, chain_shift);
       reset_countdown <= reset_cycles;
 
     // beat accepted
@@ -705,7 +729,9 @@ module twister_tb;
     // end of run
     if (input_done && !awaiting_reset && !packet_open && !expect_reset_packet && streams_complete(output_phase)) begin
       drain_count++;
-      if (drain_count == DRAIN_CYCLES) begin
+      if (drain_count == DRAIN_CYCLES && passes_done < passes - 1) begin
+        passes_done <= passes_done + 1;
+      end else if (drain_count == DRAIN_CYCLES) begin
         $display("test %s: %0d output beats in %0d packets, last beat in cycle %0d", test_name, output_beats,
                  output_packets, last_output_cycle);
         if (test_name == "workload") begin
