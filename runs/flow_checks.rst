@@ -1,0 +1,36 @@
+Flow failure checks
+===================
+
+``make place`` has to stop on an unconstrained endpoint, a constraint that matches nothing, an illegal macro
+and an unconnected supply, and the floorplan and scan check has to fail on a bad layout. We made each fault
+once on a copy of the build folder of ``place-3`` (First placement), so that only the stages from the
+changed one onwards ran again. Each run stopped where it should, with a non-zero exit.
+
+=========================  ===============================================  ===================  ======================================================
+Fault                      How it was made                                  Stage that stopped   What it said
+=========================  ===============================================  ===================  ======================================================
+Constraint matching        a copy of the functional constraints with        global placement     ``constraints: get_ports in_lost* matches nothing``
+nothing                    ``in_lost*`` added to the input stream
+Unconstrained endpoint     a copy without the output stream's delays        detailed placement   ``the constraints leave gaps``, with the 22 outputs
+                                                                                                 that lack an output delay listed in its report
+Illegal macro              ``STORE_GAP=-5``, so the west check store        macro placement      the router refused to place the store over bank 1
+                           overlaps bank 1
+Unconnected supply         the power stage without the macro grid's M4      detailed placement   the grid check found the ten SRAMs' VDD pins cut off
+                           to M5 vias                                                            from the rest of the net
+=========================  ===============================================  ===================  ======================================================
+
+For the floorplan and scan check we turned the upper macro of bank 1 from MX to R0 and moved ``in_valid``
+to the east edge on M4, then ran ``scripts/check_floorplan.tcl`` on that database. It exited with 1 and
+these lines::
+
+  FAIL macro_orientation      u_bank_1.u_sram_high.u_macro R0 at (65.410, 95.784)
+  FAIL keep_out_cells         49 cells within 1.08 um of a macro
+  FAIL keep_out_rows          82 rows within the halo
+  FAIL pins                   {in_valid on other M4}
+  FLOORPLAN CHECK FAILED: 4
+
+The turned macro also moved up by its own height, which is why the keep-out items failed with it.
+
+The constraint faults were given by overriding ``FLOW_SDC`` on the command line, the macro fault by a setting
+on the command line, and the supply fault and the bad layout by scratch scripts in the build folder. None of
+these inputs is kept in the repository.
