@@ -2,7 +2,8 @@ First placement
 ===============
 
 This is the first synthesis and placement of the whole decoder at 64 lanes, run ``place-3`` in the table of
-runs. We ran ``make place congestion check eqcheck early picture`` from an empty build folder. The RTL was a
+runs. We ran the Makefile's placement, congestion, check, equivalence, early sign-off and picture targets
+from an empty build folder. The RTL was a
 working copy taken while its units were still landing: the scheduler stood between two of its commits, and
 the ingress, egress, skid and FIFO files were not committed yet. The figures show where the design stands
 and will move as the RTL settles.
