@@ -7,7 +7,7 @@ include flow/config.mk
 include tools/flow.mk
 
 .DEFAULT_GOAL := place
-.PHONY: synth floorplan place reports congestion check early picture pins FORCE
+.PHONY: synth floorplan place reports congestion check-floorplan early picture pins FORCE
 .SECONDARY:
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -115,7 +115,7 @@ $(REPORTS)/congestion.txt: $(call stage_inputs,congestion,$(BUILD_DIR)/9_detail_
 congestion: $(REPORTS)/congestion.txt
 
 # FLOORPLAN AND SCAN CHECK
-check: $(BUILD_DIR)/9_detail_place.odb
+check-floorplan: $(BUILD_DIR)/9_detail_place.odb
 	CHECK_DB=$< $(LAYOUT) scripts/check_floorplan.tcl
 
 # EARLY SIGN-OFF
