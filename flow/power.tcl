@@ -16,6 +16,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
 # Straps over the rows
+# Each strap set starts a quarter pitch in, which centres the VDD and VSS straps in their pitch.
 add_pdn_stripe -grid core -layer M5 -width $::env(GRID_M5_WIDTH) -pitch $::env(GRID_M5_PITCH) -offset [expr {$::env(GRID_M5_PITCH) / 4}]
 add_pdn_stripe -grid core -layer M6 -width $::env(GRID_M6_WIDTH) -pitch $::env(GRID_M6_PITCH) -offset [expr {$::env(GRID_M6_PITCH) / 4}]
 add_pdn_stripe -grid core -layer M7 -width $::env(GRID_M7_WIDTH) -pitch $::env(GRID_M7_PITCH) -offset [expr {$::env(GRID_M7_PITCH) / 4}]

@@ -3,10 +3,9 @@ First placement
 
 This is the first synthesis and placement of the whole decoder at 64 lanes, run ``place-3`` in the table of
 runs. We ran the Makefile's placement, congestion, check, equivalence, early sign-off and picture targets
-from an empty build folder. The RTL was a
-working copy taken while its units were still landing: the scheduler stood between two of its commits, and
-the ingress, egress, skid and FIFO files were not committed yet. The figures show where the design stands
-and will move as the RTL settles.
+from an empty build folder. The RTL was a working copy taken while its units were still landing: the
+scheduler stood between two of its commits, and the ingress, egress, skid and FIFO files were not committed
+yet. The figures show where the design stands and will move as the RTL settles.
 
 Timing rests on estimated wires and ideal clocks. The SRAMs have typical views only, so every path through
 them is an estimate under the 10% derate of the constraints.
