@@ -62,10 +62,6 @@ module twister_chain
   logic             done;
   logic             pending;
   logic [5:0]       since_last;                      // cycles since the last layer start
-  logic [5:0]       since_prev;                      // cycles since the one before
-  logic [3:0]       last_record;
-  logic [3:0]       prev_record;
-  logic [3:0]       pending_record;
   logic [7:0][5:0]  page_table;
 
   logic             ended;
@@ -80,8 +76,6 @@ module twister_chain
   logic [3:0]       held_next;
   logic [5:0]       since_last_next;
   logic             guard_soon;
-  logic             settle_ok;
-  logic [3:0]       record_now;
 
   logic [15:0]      row_step;                        // row + 1
   logic [15:0]      sweep_first_row;                 // sweep minus 4, first row of the next sweep
@@ -101,7 +95,6 @@ module twister_chain
   assign row_past_end = ended && row == next_position;
   assign finish = ended && done && held == 4'd0;
   assign position_parity = next_position[0];
-  assign record_now = {pass, row_mod6};
   assign record = 6'(6 * CHAIN) + 6'(row_mod6);
 
   // REGISTERED COMPARES
@@ -277,42 +270,22 @@ module twister_chain
     if (reset) begin
       pending <= 1'b0;
       since_last <= 6'd63;
-      since_prev <= 6'd63;
       guard_open <= 1'b1;
-      last_record <= 4'd0;
-      prev_record <= 4'd0;
-      pending_record <= 4'd0;
     end else begin
       if (selected)
         pending <= 1'b1;
       else if (started)
         pending <= 1'b0;
-      if (advance)
-        pending_record <= record_now;
       since_last <= since_last_next;
       guard_open <= since_last_next >= 6'(GUARD_CYCLES);
-      if (started) begin
-        since_prev <= since_last == 6'd63 ? 6'd63 : since_last + 6'd1;
-        last_record <= pending_record;
-        prev_record <= last_record;
-      end else if (since_prev != 6'd63) begin
-        since_prev <= since_prev + 6'd1;
-      end
     end
   end
 
   // READINESS
-  // The guard is judged one layer ahead here and exactly at the boundary.
+  // The guard is judged one layer ahead here and exactly at the boundary. A
+  // row updated twice in a row needs no rule here, because the check store
+  // holds a staging read of a record slot until its previous write is done.
   assign guard_soon = since_last >= 6'(GUARD_CYCLES - SLOTS);
-
-  // With 32 lanes the passes alternate, so a record slot recurs two layers later.
-  always_comb begin
-    settle_ok = 1'b1;
-    if (lag != 3'd0 && record_now == last_record && since_last < 6'(RECORD_SETTLE))
-      settle_ok = 1'b0;
-    if (LANES == 32 && lag != 3'd0 && record_now == prev_record && since_prev < 6'(RECORD_SETTLE))
-      settle_ok = 1'b0;
-  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -321,7 +294,7 @@ module twister_chain
       needed <= 3'd0;
     end else begin
       ready <= block_state != BLOCK_IDLE && !done && !pending && !row_past_end
-               && loaded_count != row && guard_soon && settle_ok && 5'(needed_now) <= room;
+               && loaded_count != row && guard_soon && 5'(needed_now) <= room;
       fits <= boundary_any || row[0] == boundary_parity;
       needed <= needed_now;
     end

@@ -19,7 +19,6 @@ package twister_pkg;
 
   // CHECK STORE
   localparam int STAGE_FREE_CYCLES = 2;      // from a staged layer's start until its buffer takes a request
-  localparam int RECORD_SETTLE = 36;         // from a layer start until its records are written
 
   // PAGE MAPPING
   // A page is {class, index}. The pair word index runs 0..127 over both banks of
