@@ -43,8 +43,8 @@
       "+test=parity",
       "+test=quota",
       "+test=short",
-      "+test=short +chain_shift=1 +passes=5",
-      "+test=reset +reset_cycles=1 +chain_shift=3"
+      "+test=short +chain_shift=1 +passes=5 +reset_cycles=1 +cuts=4",
+      "+test=offsets +reset_cycles=1 +cuts=8"
     ]
   },
   "spec": "doc/specification.rst",

@@ -55,6 +55,10 @@ module twister_tb;
   int reset_cycles;
   int chain_shift;
   int passes;
+  int cuts;
+  int cut_spacing;
+  int total_passes;
+  string stalls;
   bit two_phases;
   bit steady_output;
   bit long_stalls;
@@ -78,6 +82,7 @@ module twister_tb;
   bit sending;
   bit input_done;
   int pass_index;
+  int pass_start;
   bit after_reset;
   logic [31:0] random_state;
   logic [31:0] ready_state;
@@ -107,7 +112,7 @@ module twister_tb;
   int output_beats_seen;
   logic [20:0] hold_beat;
   int drain_count;
-  int passes_done;
+  bit pass_complete;
 
   // SUSTAINED FIGURE
   int position8_cycle [0:CHAINS-1];
@@ -278,13 +283,26 @@ module twister_tb;
     if (!$value$plusargs("passes=%d", passes)) begin
       passes = 1;
     end
-    two_phases = (test_name == "reset");
-    if (chain_shift < 0 || chain_shift >= CHAINS || reset_cycles < 1 || passes < 1
-        || (passes > 1 && (two_phases || test_name == "workload"))) begin
-      stop_with_failure("chain_shift, reset_cycles or passes out of range for this test");
+    if (!$value$plusargs("cuts=%d", cuts)) begin
+      cuts = 0;
     end
-    steady_output = (test_name == "workload");
-    long_stalls = (test_name == "backpressure");
+    if (!$value$plusargs("cut_spacing=%d", cut_spacing)) begin
+      cut_spacing = 317;
+    end
+    total_passes = cuts + passes;
+    two_phases = (test_name == "reset");
+    if (chain_shift < 0 || chain_shift >= CHAINS || reset_cycles < 1 || passes < 1 || cuts < 0 || cut_spacing < 1
+        || (total_passes > 1 && (two_phases || test_name == "workload"))) begin
+      stop_with_failure("chain_shift, reset_cycles, passes or cuts out of range for this test");
+    end
+    if (!$value$plusargs("stalls=%s", stalls)) begin
+      stalls = (test_name == "workload") ? "none" : (test_name == "backpressure") ? "long" : "short";
+    end
+    steady_output = (stalls == "none");
+    long_stalls = (stalls == "long");
+    if (stalls != "none" && stalls != "short" && stalls != "long") begin
+      stop_with_failure({"unknown stalls setting ", stalls});
+    end
     scramble_input = (test_name != "workload");
 
     load_phase(0);
@@ -321,6 +339,7 @@ module twister_tb;
     sending = 1'b0;
     input_done = 1'b0;
     pass_index = 0;
+    pass_start = 0;
     after_reset = 1'b0;
     random_state = 32'h1234_5678 ^ (seed * 32'h9e37_79b9);
     out_ready = 1'b1;
@@ -355,7 +374,7 @@ module twister_tb;
     output_inside_packet = 1'b0;
     output_beats_seen = 0;
     drain_count = 0;
-    passes_done = 0;
+    pass_complete = 1'b0;
     decoded_count = 0;
   end
 
@@ -429,6 +448,7 @@ module twister_tb;
       if (reset_countdown == 1) begin
         rst_n <= 1'b1;
         sending <= 1'b1;
+        pass_start <= cycle;
         input_pointer <= 0;
         accepted_beats <= 0;
 
@@ -453,16 +473,26 @@ module twister_tb;
       after_reset <= 1'b1;
       reset_countdown <= reset_cycles;
 
-    // next pass on the chains moved by one
-    end else if (input_done && passes_done > pass_index) begin
+    // next pass on the chains moved by one, after a finished pass or at a cut
+    // A cut pass is stopped by a reset a little later each time, and its outputs are checked as a prefix.
+    end else if (pass_complete || (pass_index < cuts && cycle - pass_start >= (pass_index + 1) * cut_spacing)) begin
       rst_n <= 1'b0;
+      sending <= 1'b0;
       drive_idle();
       input_done <= 1'b0;
       after_reset <= 1'b1;
       pass_index <= pass_index + 1;
       chain_shift = (chain_shift + 1) % CHAINS;
-      load_phase(0);
-      $display("cycle %0d: pass %0d of %0d, chains moved by %0d", cycle, pass_index + 2, passes, chain_shift);
+
+      // Passes alternate between the two vector slots, as beats of the old pass may still arrive.
+      load_phase(1 - input_phase);
+      input_phase <= 1 - input_phase;
+      if (pass_complete) begin
+        $display("cycle %0d: pass %0d of %0d, chains moved by %0d", cycle, pass_index + 2, total_passes, chain_shift);
+      end else begin
+        $display("cycle %0d: pass %0d of %0d after a cut, chains moved by %0d", cycle, pass_index + 2, total_passes,
+                 chain_shift);
+      end
       reset_countdown <= reset_cycles;
 
     // beat accepted
@@ -729,8 +759,8 @@ module twister_tb;
     // end of run
     if (input_done && !awaiting_reset && !packet_open && !expect_reset_packet && streams_complete(output_phase)) begin
       drain_count++;
-      if (drain_count == DRAIN_CYCLES && passes_done < passes - 1) begin
-        passes_done <= passes_done + 1;
+      if (drain_count == DRAIN_CYCLES && pass_index < total_passes - 1) begin
+        pass_complete <= 1'b1;
       end else if (drain_count == DRAIN_CYCLES) begin
         $display("test %s: %0d output beats in %0d packets, last beat in cycle %0d", test_name, output_beats,
                  output_packets, last_output_cycle);
@@ -745,6 +775,9 @@ module twister_tb;
       end
     end else begin
       drain_count = 0;
+    end
+    if (pass_complete) begin
+      pass_complete <= 1'b0;
     end
 
     // watchdog
