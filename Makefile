@@ -130,3 +130,25 @@ picture: $(BUILD_DIR)/placed.def
 # PIN TABLE
 pins:
 	python3 flow/make_pins.py flow/pins.csv
+
+# MODEL AND VECTORS
+.PHONY: model-test cases bench bench32 ci-install ci-function
+
+model-test:
+	python3 -m pytest -q model
+
+cases:
+	python3 model/make_cases.py
+
+# FUNCTION
+# The bench, mutants and coverage are the sign-off command's own checks; these targets only call it.
+bench:
+	signoff run signoff/twister.toml --only lock,design,bench --out build/signoff/bench
+
+ci-function:
+	signoff run signoff/twister.toml --only lock,design,bench,mutants --out build/signoff/function
+
+# PACKAGES
+# Continuous integration starts from a bare machine image: the model tests need pytest.
+ci-install:
+	python3 -c 'import pytest' 2>/dev/null || python3 -m pip install --quiet pytest
