@@ -291,6 +291,9 @@ module twister
   ) u_datapath (
     .clk          (clk),
     .reset        (reset_centre),
+    .reset_west   (reset_west_lanes),
+    .reset_east   (reset_east_lanes),
+    .reset_store  (reset_check_store),
     .scan_en      (scan_en),
     .issue_valid  (issue_valid),
     .issue_zero   (issue_zero),

@@ -4,6 +4,9 @@ module twister_datapath #(
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         reset_west,     // lane groups west of the centre
+  input  logic         reset_east,     // lane groups east of the centre
+  input  logic         reset_store,
   input  logic         scan_en,
   // issue bundle
   input  logic         issue_valid,
@@ -32,6 +35,7 @@ module twister_datapath #(
 
   localparam bit HALF = (LANES == 32);
   localparam int GROUPS = HALF ? 4 : 9;
+  localparam int WEST_GROUPS = HALF ? 2 : 5;
   localparam int TRIPLES = (GROUPS + 2) / 3;
   localparam int BUSY_CYCLES = 21;       // E2 to E22 after the last slot
   localparam int SHIFT_DEPTH = 20;       // E1 to E20
@@ -144,7 +148,7 @@ module twister_datapath #(
     .LANES (LANES)
   ) u_check_store (
     .clk            (clk),
-    .reset          (reset),
+    .reset          (reset_store),
     .scan_en        (scan_en),
     .issue_valid    (issue_valid),
     .issue_slot     (issue_slot),
@@ -181,7 +185,7 @@ module twister_datapath #(
       .GROUP_LANES (SIZE)
     ) u_group (
       .clk                (clk),
-      .reset              (reset),
+      .reset              (g < WEST_GROUPS ? reset_west : reset_east),
       .scan_en            (scan_en),
       .slot_valid         (valid_e0),
       .slot_zero          (zero_e0),
