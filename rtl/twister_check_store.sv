@@ -39,6 +39,14 @@ module twister_check_store #(
   logic [6:0]   capture_ready [0:1];     // one-hot word captured at the next edge
   logic         side_done [0:1];
 
+  // Checks start once a reset has been seen, as state before it is arbitrary.
+  logic checking;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checking <= 1'b1;
+  end
+
   for (genvar side = 0; side < 2; side++) begin : half_store
     localparam int WORDS = (side == 0) ? WEST_WORDS : EAST_WORDS;
     localparam int BASE = (side == 0) ? 0 : EAST_BASE;
@@ -202,7 +210,7 @@ module twister_check_store #(
 
     // CHECKS
     always_ff @(posedge clk) begin
-      if (!reset) begin
+      if (checking && !reset) begin
         assert (!(stage_valid && stage_here && ((read_left != 3'd0) || (capture_issued != 7'd0) || (capture_ready[side] != 7'd0))));
         assert (!(mark[3] && (write_count != 4'd0)));
       end
