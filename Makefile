@@ -148,6 +148,29 @@ bench:
 ci-function:
 	signoff run signoff/twister.toml --only lock,design,bench,mutants --out build/signoff/function
 
+# BENCH
+# Sign-off's bench writes its own model of the kit's clock-gate cell, so the 32-lane build reads the kit's
+# sequential cell models where they lie.
+BENCH32_DIR = build/bench32
+BENCH32_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH32_TESTS = single parity
+
+bench32:
+	@mkdir -p $(BENCH32_DIR)
+	@echo "== bench at 32 lanes"
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	  +define+TWISTER_BENCH_LANES=32 --top-module twister_tb --Mdir $(BENCH32_DIR)/obj -o bench \
+	  $(BENCH32_CELLS) $(wildcard tb/models/*.sv) $(RTL_FILES) tb/twister_tb.sv \
+	  > $(BENCH32_DIR)/compile.log 2>&1 || { tail -20 $(BENCH32_DIR)/compile.log; exit 1; }
+	@failed=0; \
+	for test in $(BENCH32_TESTS); do \
+	  $(BENCH32_DIR)/obj/bench +verilator+quiet +test=$$test +period_ns=0.941 > $(BENCH32_DIR)/$$test.log 2>&1; \
+	  last=$$(tail -n 1 $(BENCH32_DIR)/$$test.log); \
+	  echo "$$test: $$last"; \
+	  [ "$$last" = "BENCH PASS" ] || failed=1; \
+	done; \
+	exit $$failed
+
 # PACKAGES
 # Continuous integration starts from a bare machine image: the model tests need pytest.
 ci-install:
