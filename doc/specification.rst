@@ -12,10 +12,9 @@ it, so the macro is a wide strip with its inputs on the north edge and its
 outputs on the south edge.
 
 What is seen at the ports (packets, error codes, reset and ordering) is given
-in *Twister-LDPC interface*. This document gives the code, the arithmetic, the
-units, the pipeline, the memories, the scheduling and the physical plan. The
-findings of the review of this plan, and what covers each one, are kept in
-*Twister-LDPC design review*.
+in *Twister-LDPC interface*. The findings of the review of this plan, and what
+covers each one, are kept in *Twister-LDPC design review*. Figures measured so
+far name the run that made them, and the rest are estimates.
 
 
 Code
@@ -133,37 +132,109 @@ layer reads them, before its own update.
 Units
 =====
 
-==========================  ======================  ==========================  ===================================
-unit                        module                  instance                    contents
-==========================  ======================  ==========================  ===================================
-ingress packer              twister_ingress         u_ingress                   skid entry, packet checks, word
-and configuration decoder                                                       assembly, shadow configurations,
-                                                                                error descriptors
-chain scheduler             twister_scheduler       u_scheduler                 chain states, page tables, free
-                                                                                list, layer programs, issue,
-                                                                                write-back delay line, retirement
-posterior banks             twister_posterior_bank  u_bank_0 to u_bank_3        two 64x256 macros each, address,
-                                                                                output and write registers
-circulant rotators          twister_rotator         u_rotate_read,              64 x 7-bit rotation, read side
-                                                    u_rotate_write              by s, write side back by s
-check-node lanes            twister_lane            64 lanes in 9 groups        v2c, running minimum, v2c store,
-                                                                                c2v and posterior update
-check-message store         twister_check_store     u_check_store               two 256x128 macros, staging of
-                                                                                records to the lanes and back
-egress                      twister_egress          u_egress                    descriptor queue, hard decisions,
-                                                                                count FIFO, output packets
-reset                       twister_reset           u_reset                     registered reset tree, port
-                                                                                enables
-wrappers                    twister_sram_64x256,    u_sram_low, u_sram_high,    the kit's macros and ICG cell,
-                            twister_sram_256x128,   u_sram_west, u_sram_east,   macro instance u_macro
-                            twister_clock_gate      u_clock_gate
-==========================  ======================  ==========================  ===================================
-
 The top module is ``twister``. Its parameter ``LANES`` is 64, and 32 is also
-accepted. Each bank holds bits 255 to 0 of its word in ``u_sram_low`` and bits
-511 to 256 in ``u_sram_high``. The check store holds lanes 0 to 34 in
-``u_sram_west`` and lanes 35 to 63 in ``u_sram_east``. The floorplan finds the
-macros by these names.
+accepted. The units below are listed with their instance paths from the top.
+The package ``twister_pkg`` holds the shared constants and the page-to-word
+mapping.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 30 34
+
+   * - unit
+     - module
+     - instance
+     - contents
+   * - reset
+     - twister_reset
+     - u_reset
+     - pin register, trunk, six regional copies, port enables
+   * - ingress
+     - twister_ingress
+     - u_ingress
+     - port register and skid entry, decode stage, packet checks, shadow
+       configurations, word assembly, two-word queue, error queue
+   * - chain scheduler
+     - twister_scheduler
+     - u_scheduler
+     - selection, layer program, issue, bank arbitration, write-back delay
+       line, egress reads
+   * - chain state
+     - twister_chain
+     - u_scheduler.chain[c].u_chain, c = 0 to 5
+     - block state, page table, hazard guard and next layer of one chain
+   * - free list
+     - twister_free_list
+     - u_scheduler.u_free_list
+     - 51-page bitmap with a find-first per class, and each page's owner
+   * - retirement queue
+     - twister_retire_queue
+     - u_scheduler.u_retire_queue
+     - descriptors of issued last updates, sent after their last write-back
+   * - posterior banks
+     - twister_posterior_bank
+     - u_bank_0 to u_bank_3
+     - two 64x256 macros, command, write-back and read registers, three
+       clock gates
+   * - datapath
+     - twister_datapath
+     - u_datapath
+     - issue copy, shift delay line, return register, unsatisfied count,
+       centre clock gate
+   * - circulant rotators
+     - twister_rotator
+     - u_datapath.u_rotate_read, u_datapath.u_rotate_write
+     - 64 x 7-bit rotation, by s in one stage on the read side and back by s
+       in two stages on the write side
+   * - lane groups
+     - twister_lane_group
+     - u_datapath.group[g].u_group, g = 0 to 8
+     - control copy, distribution register, two clock gates
+   * - check-node lanes
+     - twister_lane
+     - u_datapath.group[g].u_group.lane[n].u_lane
+     - v2c, running minimum, v2c store, c2v and posterior update
+   * - check-message store
+     - twister_check_store
+     - u_datapath.u_check_store
+     - two 256x128 macros, staging buffer, record writes, hold on pending
+       writes
+   * - egress
+     - twister_egress
+     - u_egress
+     - descriptor and count queues, word reads, hard decisions, packet
+       choice, port register and skid entry
+   * - port stages
+     - twister_skid
+     - u_ingress.u_skid, u_egress.u_skid
+     - registered valid/ready stage with one skid entry
+   * - queues
+     - twister_fifo
+     - u_ingress.u_error_queue, u_egress.u_descriptor_queue,
+       u_egress.u_count_queue
+     - shift FIFO with a registered head
+   * - wrappers
+     - twister_sram_64x256, twister_sram_256x128, twister_clock_gate
+     - u_sram_low, u_sram_high, u_sram_west, u_sram_east, and each u_clock_gate
+     - the kit's macros (instance u_macro) and ICG cell (instance u_cell)
+
+At 64 lanes, lane n of group g is lane ``7g + n``, and the last group holds
+eight lanes. The floorplan finds the macros by these paths.
+
+=====================  ===============  =============================================  ======================
+macro                  kit cell         instance                                       contents
+=====================  ===============  =============================================  ======================
+bank b, lower          fakeram7_64x256  u_bank_b.u_sram_low.u_macro                    bits 255 to 0
+bank b, upper          fakeram7_64x256  u_bank_b.u_sram_high.u_macro                   bits 511 to 256
+west check store       fakeram_256x128  u_datapath.u_check_store.u_sram_west.u_macro   lanes 0 to 34
+east check store       fakeram_256x128  u_datapath.u_check_store.u_sram_east.u_macro   lanes 35 to 63
+=====================  ===============  =============================================  ======================
+
+At 64 lanes the design has 44 clock gates. Each is a ``twister_clock_gate``
+around the kit's ICGx1_ASAP7_75t_R with scan_en on its test pin. There is one
+for the datapath's centre registers, two in each of the nine lane groups, one
+for each of the 13 words of the staging buffer and three in each bank. Every
+gate is enabled while reset is asserted.
 
 
 Pipeline
@@ -174,57 +245,73 @@ the cycle in which the issue register drives slot e's read address to the
 macro, which samples it at the edge that ends cycle c (E0). The posterior is
 written back to the same word exactly L = 25 cycles later.
 
-==========  ================================================  ============
+==========  ================================================  ==================
 edge        stage                                             place
-==========  ================================================  ============
-E0          read edge at the macro                            bank
-E1          bank output register                              channel
+==========  ================================================  ==================
+E0          read edge at the macro                            bank macro
+E1          bank output register                              bank, near centre
 E2          pair select and read rotator                      centre
 E3          distribution register                             lane group
 E4 to E18   v2c and running minimum, edge e at E4 + e         lane
 E19         minimum final, c2v_new and Pout of edge 0         lane
-E20 to E22  write rotator and return to the channel           centre, wire
-E23, E24    bank write registers                              channel
-E25         write edge at the macro                           bank
-==========  ================================================  ============
+E20         return register                                   centre
+E21, E22    write rotator, two stages                         centre
+E23         write-back hold register                          bank, near centre
+E24         macro input register                              bank, near centre
+E25         write edge at the macro                           bank macro
+==========  ================================================  ==================
 
 * On the read side lane i takes posterior ``(i + s) mod 64`` of the word. On
   the write side lane i's Pout returns to position ``(i + s) mod 64``.
 * Each lane keeps the 15 v2c values of a layer from E4 + e to E19 + e, and
   edge e's Pout leaves the lane at E19 + e, so every slot meets its write
   edge 25 cycles after its read edge.
+* The scheduler registers each bank command once and the bank registers it
+  again in the bank, so the scheduler decides a layer's start two cycles
+  before slot 0 reaches the macro.
+* A bank that did not read drives zeros from its E1 register, and the pair's
+  bus is the OR of its two banks. The E1 register is cleared in reset, because
+  a stale word left there by a short reset would be ORed into every later read
+  of the pair.
 * Stages may move between the read and the write side, but L stays 25. It is
   odd on purpose (see Scheduling) and lies inside the 26-cycle window in which
   a posterior must be back.
 * No stall reaches the lanes. They run a fixed-latency pipeline with valid
   bits, so a bubble takes the place of a hold, and consecutive layers overlap.
-* Each lane group has its own copy of the issue control registers, its own
-  distribution register and its own clock gate, so no single register drives
+* Each lane group registers its own copy of the issue control at E1 and has
+  its own distribution register and clock gates, so no single register drives
   the enables of the whole strip. Synthesis keeps these copies.
 
-=============  =====================================
-field          lane groups
-=============  =====================================
-west (35)      0 to 6, 7 to 13, 14 to 20, 21 to 27,
-               28 to 34
-east (29)      35 to 41, 42 to 48, 49 to 55, 56 to 63
-=============  =====================================
+=============  ==============  =====================================
+field          groups          lanes
+=============  ==============  =====================================
+west (35)      group[0] to 4   0 to 6, 7 to 13, 14 to 20, 21 to 27,
+                               28 to 34
+east (29)      group[5] to 8   35 to 41, 42 to 48, 49 to 55, 56 to 63
+=============  ==============  =====================================
 
 Every group lies inside one field, so one control copy never spans the
 centre.
 
 At SS with 30 ps uncertainty a stage has 911 ps before the 5% derate. The
 macros' clock-to-output of 218 ps becomes 240 ps with the 10% derate for their
-typical-only views, and their 50 ps setup becomes 55 ps. The E1 and E24
-registers sit in the channel beside the macro pins, so those two stages carry
-little wire. The longest wire stages are E1 to E2 and E22 to E23, which cross
-the roughly 220 um between a channel and the centre.
+typical-only views, and their 50 ps setup becomes 55 ps. We planned the bank
+registers in the channels beside the macro pins. The placer puts them near the
+rotators instead, and a run that held them in the channels failed the rotator
+stage by 180 ps before repair (run record *Bank channel fence*). We leave them
+to the placer, so the long wire between a channel and the centre falls on the
+macro's read (E0 to E1) and on its write (E24 to E25).
+
+In the first placement (run ``place-3``, estimated wires, ideal clocks, SS)
+the worst slack is +62.0 ps, in the scheduler. The lanes' worst end has
++62.3 ps, the read rotator's +95.4 ps and the banks' +163.9 ps.
 
 With 32 lanes a layer runs as two passes, over checks 0 to 31 and then 32 to
 63. Each pass is issued as a layer of its own, reads and writes every word once
 with L = 25, and carries the other half of each word through unchanged. The two
 halves touch disjoint variables, so the result is the same as with 64 lanes
-bit for bit, at half the rate.
+bit for bit, at half the rate. The lanes then form four groups of eight
+(lanes 0 to 7, 8 to 15, 16 to 23 and 24 to 31).
 
 
 Memories
@@ -289,20 +376,65 @@ share a slot. Row r's last update writes nothing and row r + 6's first update
 reads nothing, and row r's last read comes before row r + 6's first write, so
 the sharing never loses a live record.
 
-Each macro makes one access a cycle. A layer's records are staged into a buffer
-before it starts (up to seven reads in the west macro) and its new records are
-written once its minimum is final (up to seven writes). That is 14 accesses in
-the 15 cycles of a layer, and writes take priority over staging reads. A row's
-first update reads nothing and its last writes nothing, so a sweep of six rows
-makes 5 x 7 = 35 reads and 35 writes in the west macro, 70 of its 90 cycles.
+At 32 lanes the west macro holds pass 0 (checks 0 to 31) and the east macro
+pass 1 (checks 32 to 63), seven words a slot in each at address
+``slot x 7 + word``, with record n at bits ``25n + 24`` to ``25n``.
+
+Each macro makes one access a cycle. A layer's records are staged into a
+buffer before it starts (up to seven reads in the west macro) and its new
+records are written after its minimum is final (up to seven writes). That is
+14 accesses in the 15 cycles of a layer. A row's first update reads nothing and
+its last writes nothing, so a sweep of six rows makes 5 x 7 = 35 reads and 35
+writes in the west macro, 70 of its 90 cycles.
+
+The record writes come at fixed cycles after the layer's slot 0 is issued in
+cycle c0, and the staging reads take the other cycles. A staging request
+(stage_valid in cycle R) runs as follows when nothing is in its way.
+
+=====================================  ==========================
+event                                  cycle
+=====================================  ==========================
+record writes, west, words 0 to 6      c0 + 27 to c0 + 33
+record writes, east, words 0 to 5      c0 + 27 to c0 + 32
+staging request                        R
+stage_done low                         from R + 1
+staging reads, west, words 0 to 6      R + 2 to R + 8
+stage_done high                        from R + 11
+=====================================  ==========================
+
+* A record write in the way of a staging read, or a cycle in which the read is
+  held for a pending slot (below), delays the rest of the staging by one
+  cycle.
+* A layer with staged records may have slot 0 in the issue register in cycle c
+  only if stage_done was 1 in cycle c - 1 and c - 1 > R.
+* The lanes take the staged records at E2 of the layer's slot 0. The scheduler
+  sends the next request at least two cycles after that slot's issue, so no
+  new read overwrites the buffer before the lanes have taken it.
+* A request no later than three cycles after the running layer's slot 0 is
+  done in time for the next layer to follow without a bubble.
+* The writes read the lanes' record registers directly. These hold a layer's
+  records from E19 of its slot 0 until E18 of the next layer's slot 0, which
+  is c0 + 33, so the last west write comes in the last cycle it can.
+
+We chose the write timing with the scheduling model. With the writes issued
+from the cycle after the minimum is final and ahead of staging reads, a
+layer's writes fall in cycles 5 to 11 of the next layer. The staging reads for
+the layer after it need those cycles too, the next start slips by about five
+cycles, and the model measured a sustained rate of 86.7%. With the writes held
+to fixed cycles from cycle 11 of the next layer on, the staging reads keep its
+middle and the model measured 97.3% (run record *Scheduling model run*, option
+``--record-write 26``). The RTL writes one cycle later than that model run,
+and the bench measures 97.0% on it (see Throughput).
 
 A staging read of a slot must follow the write of the same row's previous
-update. This binds when a chain's next layer updates the same row, as row 0
-does at the start of every chain, and throughout a chain with T = 0. The
-scheduler therefore requests the staging of a row's records only after the
-check store has written that row's previous records. The seven writes end near
-E27 and the seven staging reads take seven cycles more, so the 40-cycle guard
-leaves only a few cycles for the rest of the staging latency.
+update. The check store enforces this itself. A slot is marked pending from
+the issue of slot 0 of any update but the last, until its last record write,
+and a staging read of a pending slot waits. This binds when a chain's next
+layer updates the same row, as row 0 does at the start of every block and
+every layer does in a block with T = 0. The last west write is at c0 + 33, the
+seven reads follow at c0 + 34 to c0 + 40, stage_done rises at c0 + 43, and the
+layer starts at c0 + 44, four cycles later than the hazard guard alone would
+allow. The scheduler has no rule of its own for this case.
 
 
 Scheduling
@@ -329,13 +461,14 @@ A chain is ready for its next layer when all of these hold:
 
 Selection is made one layer ahead. During the current layer the scheduler
 picks the next layer's chain, builds its 15-entry program (bank, address,
-shift, known zero) and stages its records, so the boundary cycle only compares
-readiness and parity and loads the program. Candidates are taken in
-round-robin order from the chain after the last one issued. The scheduler
-takes the first ready chain whose row parity fits the cycle right after the
-current layer. If none fits, it takes the first ready chain, which starts one
-cycle later (one bubble). With no ready chain the engine idles and selects
-again each cycle.
+shift, known zero) and requests the staging of its records in the cycle after
+the selection. The boundary cycle only compares readiness and parity and
+starts the layer. Candidates are taken in round-robin order from the chain
+after the last one issued. The scheduler takes the first ready chain whose row
+parity fits the cycle right after the current layer. If none fits, it takes
+the first ready chain, which starts one cycle later (one bubble). With no
+ready chain the engine idles and selects again each cycle. Egress room is
+reserved when a layer is selected and returned as its descriptors are taken.
 
 Issue order and bank use
 ------------------------
@@ -360,16 +493,20 @@ A known-zero edge (r - k < 0) keeps its slot and accesses no bank.
 Because L = 25 is odd, the write-back due in a cycle always falls in the pair
 that is not being read. The read and the write-back therefore never meet in
 one bank, and the conflict check at issue reduces to the parity comparison.
-Each pair has one read bus and one write bus to the centre, and the ingress and
-egress ride on whichever bus is idle. In a cycle of parity q:
+Each pair has one read bus to the centre, and the egress reads on it when the
+decoder does not. In a cycle of parity q:
 
 * pair Pq serves the decoder read in one bank and may take an ingress write in
   its other bank,
 * pair P(1 - q) takes the write-back in one bank and may serve an egress read
   from its other bank,
-* a bank with no decoder access may serve the ingress or the egress.
+* a bank with no decoder access may take an ingress write, and it may serve an
+  egress read when its pair has no decoder read.
 
-So every bank makes at most one access a cycle and no third bus is needed.
+When an ingress write and an egress read want the same bank, the ingress write
+goes first and the egress read waits. Every bank makes at most one access a
+cycle, and each bank checks this and the 25-cycle write-back with assertions
+at its ports.
 
 Hazard guard
 ------------
@@ -385,9 +522,10 @@ the free list after the egress has read it.
 The guard binds in normal operation, because the parity preference can pick
 the same chain again well within 40 cycles. It also sets how many chains the
 engine needs. One ready chain runs a layer every 40 cycles (15 of 40 cycles
-busy). Two alternate at 15 cycles each and then wait for the guard (30 of 40).
-Three or more can keep the engine full, because in the rotation a chain's next
-turn comes at least 45 cycles after its last.
+busy), or every 44 when it updates the same row twice in a row (see
+Check-message store). Two alternate at 15 cycles each and then wait for the
+guard (30 of 40). Three or more can keep the engine full, because in the
+rotation a chain's next turn comes at least 45 cycles after its last.
 
 Retirement and egress room
 --------------------------
@@ -418,20 +556,36 @@ never idles and out_ready stays high. Only output handshakes are used.
 * c1 is the cycle of the first beat of the decoded packet of position 24 of
   the chain that reaches it first.
 * N is the number of decoded packets whose first beat falls in ``[c0, c1)``.
-* ``sustained_pct = 100 x 90 x N / (c1 - c0)``, printed with one decimal as
-  ``FIGURE sustained_pct 97.3``.
+* ``sustained_pct = 100 x 90 x N / (c1 - c0)``, printed with one decimal, for
+  example ``FIGURE sustained_pct 97.0``.
 
 It must be at least 90. The reference model computes the same figure from its
 own cycle-level schedule. The input stream does not limit the run. Six
 positions take 240 input beats against 540 cycles of decoding, so each chain
 fills its eight pages and the stream then waits on the quota.
 
-A chain holds the positions loaded and not yet retired. A chain that waits for
-position t + 1 has already run the first layer of sweep t + 1, which retires
-position t - 6, so it holds six finished positions and the one being loaded.
-Six such chains hold 42 pages. In the sustained run the input runs ahead and
-each chain sits at its quota of eight, 48 of the 51 pages. The scheduling model
-measures both.
+==========================  =====================================  ==================  ===  =============  ============
+source                      run                                    c0 to c1            N    sustained_pct  whole run
+==========================  =====================================  ==================  ===  =============  ============
+RTL, bench workload run     sign-off bench, commit bd37018         7,491 to 15,381     85   97.0           17,943
+scheduling model            ``--record-write 26``                  7,430 to 15,382     86   97.3           17,811
+scheduling model, 32 lanes  ``--lanes 32 --record-write 26``       14,694 to 30,956    88   48.7           35,361
+==========================  =====================================  ==================  ===  =============  ============
+
+The last column gives the cycles of the whole workload run. The bench run was
+repeated at commit d4dc4cd with the same figures. The model rows come from
+``python3 model/schedule.py`` with the options shown. At 32 lanes the figure
+is 97.4% of the 32-lane rate, but only 48.7% of the 90-cycle rate.
+
+A chain holds the positions loaded and not yet retired. In the sustained run
+the input runs ahead and each chain sits at its quota of eight, so 48 of the
+51 pages are in use, as the scheduling model measured. A chain that waits for position t + 1 has already run the
+first layer of sweep t + 1, which retires position t - 6, so it holds six
+finished positions, and a seventh page once position t + 1 starts to load. The
+plan counted seven for every waiting chain, 42 pages. The input stream loads
+one position at a time, so only one waiting chain holds its seventh page at
+once, and the scheduling model measured 36 pages while every chain waits and
+37 while one loads. 42 is a bound that is not reached.
 
 
 Clocking
@@ -457,8 +611,8 @@ The clock enters at the north edge over the centre. A trunk on M6 and M7 runs
 along mid-height, where the bank macros' clock pins meet, with taps about every
 60 um. Insertion delay is at most 350 ps and skew at most 80 ps at SS, over
 flops and SRAM clock pins alike, because the array balances the row's clock
-spine once for every copy. The trunk reaches 261 um from the centre to either
-end of the strip.
+spine once for every copy. The trunk reaches about 292 um from the centre to
+either end of the core. No clock tree has been built yet.
 
 Port delays count from the mean clock arrival at the registers. Inputs have
 470 ps (rst_n 380 ps) and outputs 425 ps. A path from an input pin to an output
@@ -472,19 +626,33 @@ Reset
 =====
 
 rst_n is synchronous and active low with a 380 ps input delay. The block has
-one clock domain, so a reset always resets the whole block. rst_n is
-registered beside its pin and sent through a registered tree with a copy for
-each region (centre, west and east lanes, each channel and the check store).
+one clock domain, so a reset always resets the whole block. rst_n goes through
+a registered tree of three stages.
 
-* The port enables come from the tree stage before the last. The port registers
-  are themselves one stage later, so in_ready and out_valid are 0 in every
+=====  ====================================  ==============================================
+stage  register                              drives
+=====  ====================================  ==============================================
+1      pin register, beside the rst_n pin    the trunk and the port enables
+2      trunk                                 the six regional copies
+2      port enables (ingress and egress)     the port registers of u_ingress and u_egress
+3      reset_centre                          ingress, scheduler, datapath centre, egress
+3      reset_west_lanes, reset_east_lanes    lane groups 0 to 4, lane groups 5 to 8
+3      reset_west_channel,                   banks 0 and 1, banks 2 and 3
+       reset_east_channel
+3      reset_check_store                     check-message store
+=====  ====================================  ==============================================
+
+* The port enables come from stage 2, one stage ahead of the regional copies,
+  and the port registers that take them are at stage 3. So in_ready and
+  out_valid fall in the same cycle as the regions enter reset, stay 0 in every
   cycle in which any logic is in reset, and nothing is accepted or sent then.
+* The tree is three stages deep, within the four that the interface allows.
 * Every clock gate is enabled while reset is asserted, so gated registers see
   their synchronous reset. Otherwise a stale valid bit behind a closed gate
   could fire a write-back into a page that has been given to a new position.
-* Reset clears the chains, configurations, page tables, free list and queues.
-  The SRAMs keep undefined contents, which are never read before they are
-  written.
+* Reset clears the chains, configurations, page tables, free list and queues,
+  and the banks' read registers. The SRAMs keep undefined contents, which are
+  never read before they are written.
 * The first output after every reset is a reset status packet, so the
   collector can drop a packet that the reset cut short.
 
@@ -492,14 +660,16 @@ each region (centre, west and east lanes, each channel and the check store).
 Scan
 ====
 
-Every flop is scanned, in eight chains of about equal length, roughly 2,500
-flops each, which load in 25 us at 100 MHz. The scan ports are declared in the
-RTL and scan_out is tied low there. The flow replaces the flops with scan flops
-after the floorplan and stitches the chains by location after the first global
-placement. ASAP7's scan flop (SDFH) has only an inverted output, so each hop
-inverts, and the shift simulation predicts scan_out from each chain's length.
-scan_en also drives the test enable of every clock gate, so the gates pass the
-clock while shifting. The macros are not in the chains.
+Every flop is scanned, in eight chains of about equal length. The first
+placement (``place-3``) swapped 28,642 flops and stitched eight chains of
+3,580 or 3,581, which load in 35.8 us at 100 MHz. The scan ports are declared
+in the RTL and scan_out is tied low there. The flow replaces the flops with
+scan flops after the floorplan and stitches the chains by location after the
+first global placement, ending each chain next to its output pin. ASAP7's scan
+flop (SDFH) has only an inverted output, so each hop inverts, and the shift
+simulation predicts scan_out from each chain's length. scan_en also drives
+the test enable of every clock gate, so the gates pass the clock while
+shifting. The macros are not in the chains.
 
 
 Floorplan
@@ -509,108 +679,160 @@ Outline
 -------
 
 The macros take ``8 x 33.25 x 46.8 + 2 x 16.72 x 84.0 = 12,449 + 2,809 =
-15,258 um2``. The cells are estimated as follows.
+15,258 um2``. The plan estimated 10,800 um2 of cells, scan flops, taps and
+buffers, which gave a core of 522 x 104.49 um. Synthesis gave more, so the
+floorplan stage now sizes the outline from the netlist. It adds the scan
+flops' extra area to the synthesized cells, allows 8% of that for the repair,
+clock tree and hold buffers still to come, and divides by 48% at an aspect of
+5. The first placement (``place-3``) gave these terms.
 
-=====================================  =========  ===========  ==========
-item                                   count      um2 each     um2
-=====================================  =========  ===========  ==========
-scan flops (SDFHx1)                    20,000     0.3645       7,290
-logic, gates and buffers               30,000     0.09         2,700
-hold buffers on SRAM inputs            7,000      0.058        410
-taps, about 20 a row                   7,700      0.029        225
-clock tree and spare                                           about 150
-total                                                          10,800
-=====================================  =========  ===========  ==========
+===================================================  ==========
+term                                                 um2
+===================================================  ==========
+macros                                               15,257.8
+synthesized cells (28,642 flops)                     13,882.1
+scan flops over plain flops                          2,088.0
+cells with 8% growth, 1.08 x 15,970.1                17,247.7
+taps, estimated                                      227.3
+core at 48%, (15,257.8 + 17,247.7 + 227.3) / 0.48    68,192.1
+===================================================  ==========
 
-The hold buffers follow from the macros' 50 ps hold time (55 ps with the
-derate). The posterior macros have ``8 x 264 = 2,112`` data, address and
-control inputs and the check store ``2 x 138 = 276``. The register that drives
-each of them sits beside the macro, so its path is short, and we allow about
-three buffers for each of the 2,388 inputs.
+The height is ``sqrt(68,192.1 / 5) = 116.78`` um, rounded up to 433 rows of
+0.27 um, or 116.910 um. The width is ``68,192.1 / 116.910 = 583.29`` um,
+rounded up to a multiple of 0.432 um (the site and the M5 pitch), or
+583.632 um. The core is 583.632 x 116.910 um (68,232 um2, aspect 4.99). A
+margin of 2.16 um on each side (eight rows, 45 M4 pitches) gives a die of
+587.952 x 121.230 um (aspect 4.85). The placed design fills 46.84% of the
+core. The outline is fixed at RTL freeze from the first full pass, and follows
+the netlist until then.
 
-Utilization counts cells, taps and macros over the core. At 48% the core needs
-``(15,258 + 10,800) / 0.48 = 54,290 um2``, and an aspect of 5 gives
-``sqrt(5 x 54,290) = 521`` by 104.2 um. We take 387 rows of 0.27 um, a core of
-522 x 104.49 um (54,544 um2, 47.8%, aspect 5.0). The outline is fixed at RTL
-freeze from the first full pass, when synthesis has given the real cell area.
+The macros have a 50 ps hold time (55 ps with the derate). The posterior
+macros have ``8 x 264 = 2,112`` data, address and control inputs and the check
+store ``2 x 138 = 276``, and the plan allowed about three hold buffers for
+each of the 2,388 inputs, about 7,000 in all. No clock tree or hold repair has
+run yet, so the real count is still open.
 
 Strip
 -----
 
 ::
 
-     north pins: clk rst_n scan_* in_* (over the centre)
-    +-------------+----+-------------+---------+-------------+----+-------------+
-    | B0> chA <B1 |CS-W| lanes 0-34  | centre  | lanes 35-63 |CS-E| B2> chB <B3 |
-    | 33+30+33 um |pin>| ~118 um     | ~80 um  | ~98 um      |<pin| 33+30+33 um |
-    +-------------+----+-------------+---------+-------------+----+-------------+
-     south pins: out_* (under the centre, same x range)
+     north pins: clk rst_n scan_* in_* (67, over the centre)
+    +-------------+----+--------------------------------------+----+-------------+
+    | B0> chA <B1 |CS-W| lanes 0-34      centre    lanes 35-63 |CS-E| B2> chB <B3 |
+    | 33+30+33 um |16.7| 355.0 um                             |16.7| 33+30+33 um |
+    +-------------+----+--------------------------------------+----+-------------+
+     south pins: out_* (23, under the centre, same x range)
 
-The widths add up to ``96.5 + 16.7 + 118 + 80 + 98 + 16.7 + 96.5 = 522.4 um``.
+The widths add up to ``96.5 + 1.08 + 16.72 + 355.03 + 16.72 + 1.08 + 96.5 =
+583.63 um``, with 1.08 um between each pair and its check store.
 
 * The centre holds the scheduler, ingress, egress, reset and both rotators.
-  Channels chA and chB hold the bank registers, the address and data
-  multiplexers and the SRAM hold buffers.
+  The lanes and the centre are not fenced, and the placer shares the 355 um
+  between them.
+* Channels chA and chB were planned for the bank registers, the address and
+  data multiplexers and the SRAM hold buffers. The placer puts the bank
+  registers near the rotators, and we keep it that way (see Pipeline). The
+  channels are left for the hold buffers.
 * The bank pairs sit at the two ends and the lanes between them and the
-  centre, so the rotated words to and from the lanes stay in cell rows. The
-  farthest lane is about 160 um from the centre and a channel about 220 um.
+  centre, so the rotated words to and from the lanes stay in cell rows.
 * Each check store faces its lane field from the outer side, so its 128-bit
   words never cross the centre.
+
+In the first placement the lanes and the centre pack to 50 to 70% of the free
+area between the check stores, and the channels stay almost empty (run record
+*First placement*, Density).
 
 Macros
 ------
 
 All macros are columns flush with the south core edge. A bank is two macros
 stacked, 93.6 um tall. The macros have every signal pin on their west edge on
-M4 and the clock pin at the top of that edge.
+M4 and the clock pin at the top of that edge. Each macro is raised a few
+nanometres, if needed, so that its first pin sits on an M4 track.
 
-=========================  ================  =================  =============
-macro                      lower (bits low)  upper (bits high)  pins face
-=========================  ================  =================  =============
-B0 (u_bank_0), B2          MY                R180               east, channel
-B1 (u_bank_1), B3          R0                MX                 west, channel
-CS-W (u_sram_west)         MY                                   east, lanes
-CS-E (u_sram_east)         R0                                   west, lanes
-=========================  ================  =================  =============
+=========  ===========  ================  =================  ===================  =============
+macro      instance     lower (bits low)  upper (bits high)  x (um)               pins face
+=========  ===========  ================  =================  ===================  =============
+B0         u_bank_0     MY                R180               2.160 to 35.410      east, channel
+B1         u_bank_1     R0                MX                 65.410 to 98.660     west, channel
+CS-W       u_sram_west  MY                                   99.740 to 116.460    east, lanes
+CS-E       u_sram_east  R0                                   471.492 to 488.212   west, lanes
+B2         u_bank_2     MY                R180               489.292 to 522.542   east, channel
+B3         u_bank_3     R0                MX                 552.542 to 585.792   west, channel
+=========  ===========  ================  =================  ===================  =============
 
 The upper macro of each bank is mirrored about the x axis, so both clock pins
-meet at mid-height (46.8 um), next to the clock trunk. The channels are about
-30 um wide to hold roughly 2,700 bank registers and 3,200 hold buffers each.
+meet at mid-height, next to the clock trunk. The lower macros span y = 2.160
+to 48.960 um, the upper ones 48.984 to 95.784 um and the check stores 2.160 to
+86.160 um. The x positions are those of ``place-3``.
 
-Crossing budget
----------------
+Crossing the stacks
+-------------------
 
 Every macro blocks M1 to M4, and M5 and M7 run north-south, so M6 is the only
-east-west layer over a macro. Each pair's read and write buses (896 bits) and
-about 30 address, enable and valid nets leave the channel eastward (or
-westward for chB) over the inner bank and the check store.
+east-west layer over a macro. The strip above a bank stack is 23.3 um tall in
+the grown outline, and the strip above a check store 32.9 um. No power strap
+runs on M6 or M7 over a macro, so these tracks stay free.
 
-=============================  =========  ============  ===========
-over                           height     M6 tracks     used by 930
-=============================  =========  ============  ===========
-inner bank stack (B1, B2)      93.6 um    1,462         64%
-check store (CS-W, CS-E)       84.0 um    1,312         71%
-=============================  =========  ============  ===========
+We planned about 930 nets over each inner stack, the pair's read and write
+buses of 448 bits and about 30 address, enable and valid nets. The first
+placement counted the nets with pins on both sides of each column's middle,
+and the tracks that the global route used on that cut.
 
-The cell rows above a stack (10.9 um) and above a check store (20.5 um) add M2,
-M4 and M6 tracks. No power strap runs on M6 or M7 over a macro, so these
-tracks stay free. The global route's congestion over the stacks is judged at
-the first placement. If it overflows, the fallback is a pair built of four
-macros turned R90 and R270 around a horizontal channel that opens toward the
-lanes.
+===================  =====  ==============  ============================
+column               nets   M6 over macros  strip above, M2 / M4 / M6
+===================  =====  ==============  ============================
+bank 1               1,809  1,006 of 1,505  342/645, 365/519, 232/389
+west check store     1,809  885 of 1,354    410/896, 341/721, 297/540
+east check store     1,786  925 of 1,354    388/896, 317/721, 276/540
+bank 2               1,789  1,028 of 1,505  336/645, 250/519, 224/389
+===================  =====  ==============  ============================
+
+The count over bank 1 is about twice the plan's. Because the bank registers
+sit near the rotators, each bank's own read and write words cross the inner
+stack, ``4 x 448 = 1,792`` nets, and 17 address, enable and clock nets come
+with them. They use two thirds of the M6 tracks over the stack, and the global
+route shows no overflow, so the fallback of a pair of four macros turned R90
+and R270 is not needed.
 
 Pins
 ----
 
-Pins are on M5. The north edge carries clk, rst_n, scan_en, scan_in,
-scan_out and the input stream with in_ready, 67 pins. The south edge carries
-the output stream with out_ready, 23 pins. We read the pin rule by interface,
-so each ready signal goes with its own stream. The neighbours abut on the east
-and west, and no wire could bring in_ready from the south edge up to the
-distributor. Each bus runs in bit order from west to east, and both groups are
-centred on the same x range over the centre, so the distributor and collector
-see matching x offsets on every copy. The east and west edges carry no pins.
-The committed pin table gives every offset and is one of the hand-off views.
+Pins are on M5, one every 0.96 um (20 M5 tracks). The north edge carries the
+input stream with in_ready, the clock, reset and scan, 67 pins. The south edge
+carries the output stream with out_ready, 23 pins. We read the pin rule by
+interface, so each ready signal goes with its own stream. The neighbours abut
+on the east and west, and no wire could bring in_ready from the south edge up
+to the distributor. Both groups are centred on the die's centre line, so the
+distributor and collector see matching x offsets on every copy. The east and
+west edges carry no pins.
+
+===============  =====  ====  ==========================
+pins             edge   pins  offset from centre (um)
+===============  =====  ====  ==========================
+scan_in[0:7]     north  8     -31.680 to -24.960
+scan_out[0:7]    north  8     -24.000 to -17.280
+scan_en          north  1     -16.320
+rst_n            north  1     -15.360
+in_valid         north  1     -14.400
+in_ready         north  1     -13.440
+in_last          north  1     -12.480
+in_type[0:1]     north  2     -11.520 to -10.560
+in_chain[0:2]    north  3     -9.600 to -7.680
+clk              north  1     -6.720
+in_data[0:39]    north  40    -5.760 to 31.680
+out_valid        south  1     -10.560
+out_ready        south  1     -9.600
+out_last         south  1     -8.640
+out_type         south  1     -7.680
+out_chain[0:2]   south  3     -6.720 to -4.800
+out_data[0:15]   south  16    -3.840 to 10.560
+===============  =====  ====  ==========================
+
+Buses run in bit order from west to east. The pin table ``flow/pins.csv``,
+written by ``flow/make_pins.py``, gives every offset and is one of the
+hand-off views. The floorplan check compares each placed pin with it.
 
 
 Power grid
@@ -635,18 +857,19 @@ load                                     mW        mA at 0.7 V
 =======================================  ========  ==========
 8 x fakeram7_64x256 at 3 mW              24        34
 2 x fakeram_256x128 at 4 mW              8         11
-cells, estimate                          35        50
-total                                    67        96
+cells, estimate                          50        71
+total                                    82        117
 =======================================  ========  ==========
 
-The cell estimate is mostly clock power, 20,000 flops at about 1.5 fJ a cycle
-at 1.0625 GHz before gating. Spread over the 39,300 um2 of cell rows that is
-0.9 uW/um2. A bank stack draws 6 mW in 3,112 um2 (1.9 uW/um2) and a check store
-4 mW in 1,404 um2 (2.8 uW/um2), so the macros are the densest loads and are fed
-only through their M5 straps and via stacks. We split the 21 mV as 5 mV for M8
-and M9, 8 mV for the via stacks and the M5 to M7 straps, 5 mV for the rails and
-macro pins, and 3 mV of margin. The sign-off figure comes from the workload's
-activity on the routed netlist.
+The cell estimate is mostly clock power. The first placement has 28,642 flops,
+which at about 1.5 fJ a cycle at 1.0625 GHz draw 46 mW before gating, and we
+take 50 mW for the cells. Spread over the 53,000 um2 of the core outside the
+macros that is 0.94 uW/um2. A bank stack draws 6 mW in 3,112 um2
+(1.9 uW/um2) and a check store 4 mW in 1,404 um2 (2.8 uW/um2), so the macros
+are the densest loads and are fed only through their M5 straps and via stacks.
+We split the 21 mV as 5 mV for M8 and M9, 8 mV for the via stacks and the M5 to
+M7 straps, 5 mV for the rails and macro pins, and 3 mV of margin. The sign-off
+figure comes from the workload's activity on the routed netlist.
 
 
 Budgets
@@ -655,8 +878,9 @@ Budgets
 ===============  =================================================================
 item             budget
 ===============  =================================================================
-cells            about 50,000 placed (20,000 flops) at LANES = 64, plus about
-                 7,000 hold buffers and the taps, against a configured 100,000
+cells            about 50,000 placed (20,000 flops) at LANES = 64 in the plan,
+                 plus about 7,000 hold buffers and the taps, against the
+                 sign-off size setting of 100,000
 SRAM area        15,258 um2 (8 x 1,556 + 2 x 1,404)
 utilization      48% (46% to 50% on the routed layout), aspect 4.5 to 5.5
 setup            941 ps less 30 ps uncertainty and 5% derate (10% on the
@@ -674,14 +898,64 @@ throughput       sustained six-chain rate at least 90% of the no-conflict rate
 Liberty views    SS, TT and FF, port timing within 10 ps of the extracted macro
 ===============  =================================================================
 
+Lane count
+----------
 
-Status of the figures
-=====================
+The lane count was to be set at the first synthesis, to come nearest the
+estimate of about 50,000 cells. Neither value comes near it.
 
-This version rests on arithmetic from the kit's LEF and Liberty views and on
-the review of the plan. No synthesis, placement, timing or simulation has been
-run for it yet, so every cell, power and congestion figure above is an
-estimate. The SRAMs have typical timing views only, and every figure that rests
-on them stays an estimate after sign-off as well. Measured figures go into the
-run records in runs/ as the runs are made, and the outline is fixed from the
-first full pass.
+=====  ============================  =======  =========
+LANES  synthesized RTL               cells    registers
+=====  ============================  =======  =========
+64     working copy of ``place-3``   89,101   28,642
+64     a later working copy          87,946   28,870
+32     working copy of ``place-3``   77,909   25,625
+=====  ============================  =======  =========
+
+All three are synthesis alone, before any layout repair. The 32-lane netlist
+is 13% smaller than the 64-lane one of the same RTL, while the rate halves.
+The scheduling model gives 48.7% at 32 lanes against 97.3% at 64 (see
+Throughput), so 32 lanes would miss the specification's 90%. We keep
+LANES = 64.
+
+
+Measured figures
+================
+
+The figures above that were measured name their runs. They are collected
+here.
+
+=================================  ========================  ==============================================
+figure                             value                     run
+=================================  ========================  ==============================================
+sustained_pct, RTL                 97.0                      bench workload run, sign-off bench at commit
+                                                             bd37018, all twelve bench runs passing
+sustained_pct, model               97.3                      *Scheduling model run*, ``--record-write 26``
+pages in use, workload             48 of 51                  *Scheduling model run*
+pages in use, chains waiting       36, and 37 while one      *Scheduling model run*
+                                   loads
+cells after synthesis, 64 lanes    89,101 (28,642 flops)     ``place-3`` (*First placement*)
+cells after synthesis, 32 lanes    77,909 (25,625 flops)     synthesis of the ``place-3`` RTL at LANES = 32
+cells placed, taps aside           95,724                    ``place-3``
+core and die                       583.632 x 116.910 um,     ``place-3``
+                                   587.952 x 121.230 um
+utilization                        46.84%                    ``place-3``
+setup at SS, func                  +62.0 ps, TNS 0           ``place-3``, ideal clocks
+hold at FF, func and shift         +6.7 ps                   ``place-3``, ideal clocks
+setup at SS, shift                 +4,228.2 ps               ``place-3``, ideal clocks
+SLVT share of cells                3.1%                      ``place-3``
+global-route overflow              0 tracks                  ``place-3``
+nets over bank 1                   1,809, on 1,006 of 1,505  ``place-3``
+                                   M6 tracks
+=================================  ========================  ==============================================
+
+Timing rests on estimated wires and ideal clocks. The SRAMs have typical
+timing views only, and every figure that rests on them stays an estimate after
+sign-off as well.
+
+These have not been run yet, and their figures here are still the plan's
+estimates: the clock tree, routing, extraction and hold repair (so no
+hold-buffer count, insertion delay, skew or DRC count), the static IR drop,
+the bench at 32 lanes, the scan shift simulation and the four-state reset
+simulation. The ``place-3`` figures rest on a working copy of the RTL taken
+while the port units were still landing, and need a rerun on the landed RTL.
