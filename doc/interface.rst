@@ -63,6 +63,8 @@ other edge moves a beat.
   port.
 * The beats of one output packet are never mixed with another packet's beats.
   Cycles with out_valid at 0 may fall between them.
+* While out_valid is 0, out_data, out_chain, out_type and out_last carry no
+  meaning, but after reset they are never unknown.
 * In operation scan_en is 0. scan_in is then ignored and scan_out carries no
   meaning.
 
@@ -279,15 +281,18 @@ Reset
 =====
 
 rst_n is sampled at every rising edge of clk and resets the whole block. It
-reaches the logic through a registered tree of D stages, and D is at most 4.
-If rst_n is first sampled low at edge k, the logic is in reset from edge
-k + D - 1 on. It stays in reset until edge h + D - 1, where h is the first edge
-that samples rst_n high again.
+reaches the logic through a registered tree of D stages. D is 3 in this
+design. The interface allows any D up to 4, and a sender or receiver should
+work with any such value. Let edge k be the first edge that samples rst_n low,
+and edge h the first later edge that samples it high again.
 
-* in_ready and out_valid are 0 in every cycle in which any logic is in reset,
-  so no beat moves then. If rst_n is sampled low at four edges in a row, both
-  are 0 right after the fourth and stay 0 at least until the first edge that
-  samples rst_n high.
+* The logic's reset is asserted from edge k + D - 1 until edge h + D - 1, so
+  the registers take their reset values at edges k + D to h + D - 1. A single
+  low sample (h = k + 1) is a full reset.
+* in_ready and out_valid fall at edge k + D - 1 and may rise again at edge
+  h + D at the earliest. So no beat moves at an edge at which any register is
+  reset, both are 0 right after the D-th low sample in a row, and the first
+  beat after a reset moves at edge h + D + 1 at the earliest.
 * A reset loses everything still in the block, including beats already taken
   and output packets not yet sent. An output packet that the reset cuts short
   never gets its out_last.
@@ -336,11 +341,13 @@ posterior bank             decoder read, write-back, ingress write,  A bank make
                            egress read                               of parity q the decoder read is in pair Pq
                                                                      and the write-back in P(1 - q), so they
                                                                      never meet, and neither waits. An ingress
-                                                                     write takes the other bank of Pq, an egress
-                                                                     read the other bank of P(1 - q), and either
-                                                                     may take a bank with no decoder access.
-                                                                     When both want the same bank, one waits a
-                                                                     cycle, and which one is free.
+                                                                     write may take any bank with no decoder
+                                                                     access. An egress read may take such a bank
+                                                                     only in a pair with no decoder read, since
+                                                                     the pair's read bus carries the decoder's
+                                                                     word. When both want the same bank, the
+                                                                     ingress write goes first and the egress read
+                                                                     waits a cycle.
 posterior word             decoder read and the word's pending       Cannot meet. A chain's layers start at least
                            write-back                                40 cycles apart, after the previous layer's
                                                                      last write-back.
@@ -360,10 +367,14 @@ free list                  allocation and free in one cycle          A page is n
 check-store slot           rows r and r + 6 of one chain             They share a slot. Row r's last update
                                                                      writes nothing and row r + 6's first update
                                                                      reads nothing, so no live record is lost.
-check-store slot           a row's record write and the staging      The write comes first. Staging for the row's
-                           read for its next update                  next update starts only after it.
-check-store macro          record write and staging read in one      The write takes the cycle and the staging
-                           cycle                                     read waits.
+check-store slot           a row's record write and the staging      The write comes first. The check store holds
+                           read for its next update                  the staging read until the row's last record
+                                                                     write, so the next update of the same row
+                                                                     starts 44 cycles after the previous one
+                                                                     instead of 40.
+check-store macro          record write and staging read in one      The record writes have fixed cycles, 27 to
+                           cycle                                     33 cycles after their layer's slot 0 is
+                                                                     issued. The staging read waits a cycle.
 egress queue               a layer's descriptors                     The layer starts only when all of them fit.
 output port                packets of different chains               Order between chains is free, order within
                                                                      a chain is fixed (see Output order).
