@@ -32,9 +32,12 @@ and each fix is now part of *Twister-LDPC specification* and
        buses, so only 896 bits and the addresses cross the inner bank. No M6
        or M7 power strap runs over a macro. The fallback is a pair of four
        macros turned R90 and R270 around a horizontal channel.
-     - The global-route congestion map over the bank stacks at the first
-       placement, with the crossing nets counted, in the run record of the
-       first placement in runs/.
+     - Run record *First placement* (``place-3``). 1,809 nets cross bank 1
+       on 1,006 of its 1,505 M6 tracks, and the global route has no
+       overflow, so the fallback is not needed. The count is about twice the
+       fix's 896 bits, because the bank registers sit near the rotators and
+       each bank's own read and write words cross. The routed congestion
+       comes with the first full pass.
    * - R2
      - serious
      - With 32 lanes and two cycles a circulant, a layer's minimum is final near
@@ -45,8 +48,10 @@ and each fix is now part of *Twister-LDPC specification* and
        63. Each pass is a full 15-read layer with L = 25 under the same guard.
        The halves touch disjoint variables, so the results equal those at 64
        lanes bit for bit.
-     - The ``make bench32`` target, which runs the single and parity cases at
-       LANES = 32 against the same vectors as at 64 lanes.
+     - A ``make bench32`` target, to run the single and parity cases at
+       LANES = 32 against the same vectors as at 64 lanes. It is not written
+       yet, so this finding has no run. The 32-lane RTL has only been
+       synthesized so far.
    * - R3
      - serious
      - A chain ends, a configuration with a new offset follows, then the next
@@ -56,7 +61,7 @@ and each fix is now part of *Twister-LDPC specification* and
      - Each chain has a shadow configuration, written at any time and copied
        into the working configuration when the next block's first position is
        accepted.
-     - Bench run restart, compared with the model.
+     - Bench run restart, compared with the model. Passing.
    * - R4
      - serious
      - Chain 2 at position 100 receives an LLR packet with in_last on beat 39.
@@ -66,7 +71,7 @@ and each fix is now part of *Twister-LDPC specification* and
        as its position. Missing LLRs are 0, beats after the 40th are dropped,
        and an error status packet (code 4 or 5) reports it.
      - Bench run malformed, with a short and a long LLR packet in an active
-       chain among the other malformed packets.
+       chain among the other malformed packets. Passing.
    * - R5
      - serious
      - With scan_en held at 1 in shift, the timer passes no edge through an ICG
@@ -77,8 +82,11 @@ and each fix is now part of *Twister-LDPC specification* and
      - func holds scan_en at 0. shift, and the flow's own constraints, leave it
        a timed input at 10 ns, so the shift, scan-enable and clock-gate test
        paths are all timed and repaired.
-     - The shift-mode constraints (constraints/shift.sdc) with scan_en a timed
-       input, and full shift timing at the first full pass.
+     - The shift-mode constraints (constraints/shift.sdc), with scan_en a
+       timed input. In ``place-3`` on ideal clocks, shift setup has
+       +4,228.2 ps at SS and hold +6.7 ps at FF. Full shift timing with the
+       clock tree and routing, and the scan shift simulation through all
+       eight chains, are still to come.
    * - R6
      - minor
      - Status beats tied to retiring positions skip rows 0 and 1, whose
@@ -88,7 +96,8 @@ and each fix is now part of *Twister-LDPC specification* and
      - A status packet for every row at its last update, tagged with the row.
        A decoded packet for every position, tagged with the position. Egress
        room is reserved for three positions.
-     - Bench runs short (T = 0, 1, 2 and 5) and workload.
+     - Bench runs short (T = 0, 1, 2 and 5) and workload, and the short case
+       replayed over every chain with one-cycle resets. Passing.
    * - R7
      - minor
      - in_ready and out_valid cleared by the last reset stage still read 1 in
@@ -100,7 +109,11 @@ and each fix is now part of *Twister-LDPC specification* and
        packet is the first output after every reset. Every clock gate is
        enabled while reset is asserted.
      - Bench run reset, with an access in the first cycle after rst_n is
-       released, and the four-state reset simulation.
+       released, and the one-cycle reset runs on the short and offsets cases.
+       Passing. An earlier one-cycle reset run found a bank read register
+       that kept a stale word across the reset, and it is now cleared in
+       reset. The
+       four-state reset simulation is not written yet.
    * - R8
      - minor
      - 470 ps of input delay and 425 ps of output delay leave 46 ps, so in_ready
@@ -109,7 +122,7 @@ and each fix is now part of *Twister-LDPC specification* and
      - in_ready comes from a register, a one-entry skid buffer takes the beat
        that arrives meanwhile, and head-of-line blocking is stated in the
        interface.
-     - Bench run quota.
+     - Bench run quota. Passing.
    * - R9
      - minor
      - The centre (44 um) and the channels (20 um) were too narrow for the
@@ -118,8 +131,10 @@ and each fix is now part of *Twister-LDPC specification* and
        near 25% density.
      - The centre is about 80 um wide and each channel about 30 um. The hold
        buffers on the SRAM inputs are counted in the cell budget.
-     - The placement density map and the hold-buffer count in the record of
-       the first placement.
+     - The density map in run record *First placement* (``place-3``). The
+       lanes and the centre fill 50 to 70% of the free area and the channels
+       stay almost empty. The hold-buffer count comes with hold repair after
+       the clock tree.
    * - R10
      - minor
      - A lane group of eight (lanes 32 to 39) straddled the split between the
@@ -127,7 +142,11 @@ and each fix is now part of *Twister-LDPC specification* and
        spanned about 250 um.
      - Every group lies in one field, five groups of seven in the west and
        groups of 7, 7, 7 and 8 in the east.
-     - The floorplan check script in CI.
+     - The split itself is in the RTL (twister_datapath). The floorplan check
+       in CI (``make check-floorplan``) passed on ``place-3``, but it checks
+       the outline, utilization, macros, keep-outs, pins, scan chains and
+       layers, and not where each group's cells land. A check of each group's
+       spread in the placed layout is still to come.
    * - R11
      - minor
      - The plan held that a chain's layers are at least 75 cycles apart, so the
@@ -136,8 +155,9 @@ and each fix is now part of *Twister-LDPC specification* and
        that differed by one cycle.
      - The guard is a readiness term with one statement. A chain's layer starts
        at least 40 cycles after its previous layer started.
-     - Bench run parity, with the assertion that no word is read while its
-       write-back is in flight.
+     - Bench run parity, with the RTL's assertions that no word is read while
+       its write-back is in flight and that a chain's layer starts are at
+       least 40 cycles apart. Passing.
    * - R12
      - minor
      - At the full rate each chain holds eight pages, so 48 of 51 are in use,
@@ -146,7 +166,8 @@ and each fix is now part of *Twister-LDPC specification* and
      - 48 is stated as the sustained occupancy and 42 as the occupancy while
        chains wait for input. One rule remains, a layer starts when its own
        positions are loaded.
-     - The page-occupancy figure of the scheduling model's run record in runs/.
+     - Run record *Scheduling model run*. The workload holds 48 of 51 pages,
+       and 36 while every chain waits for input (37 while one loads).
 
 The review also worked through these and found them sound: the window and
 retirement, L = 25 with the minimum final at E19, read and write-back never
@@ -159,20 +180,45 @@ timing margins at SS, and the 3.02 Gb/s arithmetic.
 What exists now
 ===============
 
-None of the tests and runs that cover these findings has run yet.
+"Passing" above means the sign-off bench at commit bd37018, in which all twelve
+bench runs passed and the workload run measured a sustained rate of 97.0%.
 
 =======================================  ==========================================================
 item                                     state
 =======================================  ==========================================================
-bench runs restart, malformed, short,    named in the testbench, waiting for the RTL and for the
-workload, reset, quota and parity        model's vectors in tests/cases
-``make bench32``                         not written yet
+bench runs restart, malformed, short,    passing, with the one-cycle reset runs on short and
+workload, reset, quota and parity        offsets
+``make bench32``                         not written yet, and the target runs nothing
 four-state reset simulation              not written yet
-constraints/shift.sdc                    not written yet, full shift timing comes with the first
-                                         full pass
-first placement record in runs/          comes with the first placement (R1 and R9)
-floorplan check script in CI             not written yet
-scheduling model's run record in runs/   not written yet
+scan shift simulation                    not written yet
+constraints/shift.sdc                    written, timed on ``place-3`` with ideal clocks, full
+                                         shift timing comes with the first full pass
+run record *First placement*             written (R1 crossings, R9 density), hold-buffer count
+                                         comes after the clock tree
+``make check-floorplan`` in CI           passes on ``place-3`` and fails on a bad layout (run
+                                         record *Flow failure checks*), no lane-group item yet
+run record *Scheduling model run*        written (R12)
 =======================================  ==========================================================
 
 This table changes as each of them lands.
+
+
+Changes after the review
+========================
+
+Later work changed the design in ways that the review did not see. None of
+them has had a review of its own yet.
+
+* The check store writes a layer's records at fixed cycles, 27 to 33 after its
+  slot 0, and holds a staging read of a slot with pending writes. The
+  scheduling model showed that writes issued first from the cycle after the
+  minimum is final give 86.7%, below the specification's 90%.
+* The bank registers are left to the placer, which puts them near the
+  rotators, instead of in the channels. A fence that held them in the channels
+  failed the rotator stage by 180 ps before repair, which closed it only by
+  resizing 28,727 cells (run record *Bank channel fence*). Each bank's own
+  words now cross the inner stack, 1,809 nets over bank 1.
+* The outline grew to a core of 583.632 x 116.910 um, because synthesis gave
+  89,101 cells against the plan's estimate of about 50,000.
+* The rotators, lane groups and check store sit under one datapath level,
+  ``u_datapath``, and the reset tree is three stages deep.
