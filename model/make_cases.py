@@ -125,14 +125,26 @@ def malformed():
 
 def restart():
     rng = new_rng(1005)
-    first = Block(rng, 2, 8, 3.5, offset=0)
-    second = Block(rng, 2, 6, 3.5, offset=2)
-    neighbour = Block(rng, 0, 10, 3.5, offset=1)
-    beats = first.config() + neighbour.config()
-    beats += round_robin([first, neighbour], 0, 8)
-    beats += first.end() + second.config()
-    beats += neighbour.position(8) + second.position(0) + neighbour.position(9)
-    beats += round_robin([second], 1, 6) + second.end() + neighbour.end()
+    first = [Block(rng, c, 10 + c, 3.5, offset=c % 3) for c in range(CHAINS)]
+    second = [Block(rng, c, 4 + (2 * c) % 5, 3.5, offset=(c + 1) % 3) for c in range(CHAINS)]
+
+    # Every chain loads ahead to its page quota. As each first block ends, its new configuration
+    # arrives in the flush and its second block joins the rotation while the longer ones still load.
+    steps = []
+    for one, two in zip(first, second):
+        chain_steps = [one.position(p) for p in range(len(one.llrs))]
+        chain_steps.append(one.end() + two.config() + two.position(0))
+        chain_steps += [two.position(p) for p in range(1, len(two.llrs))]
+        chain_steps.append(two.end())
+        steps.append(chain_steps)
+
+    beats = []
+    for block in first:
+        beats += block.config()
+    for p in range(max(len(chain_steps) for chain_steps in steps)):
+        for chain_steps in steps:
+            if p < len(chain_steps):
+                beats += chain_steps[p]
     return beats
 
 
@@ -199,7 +211,7 @@ def quota():
 def short():
     rng = new_rng(1010)
     beats = []
-    blocks = [Block(rng, 0, count, 3.5) for count in (1, 2, 3, 6)]
+    blocks = [Block(rng, 0, count, 3.5) for count in (1, 1, 1, 1, 1, 1, 3, 3, 2, 6)]
     singles = [Block(rng, chain, count, 3.5) for chain, count in ((1, 1), (2, 2), (5, 3))]
     for block in singles:
         beats += block.config() + round_robin([block], 0, len(block.llrs)) + block.end()
