@@ -44,7 +44,7 @@
       "+test=quota",
       "+test=short",
       "+test=short +chain_shift=1 +passes=5 +reset_cycles=1 +cuts=4",
-      "+test=offsets +reset_cycles=1 +cuts=8"
+      "+test=offsets +reset_cycles=1 +cuts=8 +anchored_cuts=16 +anchor_status=7"
     ]
   },
   "spec": "doc/specification.rst",

@@ -57,6 +57,8 @@ module twister_tb;
   int passes;
   int cuts;
   int cut_spacing;
+  int anchored_cuts;
+  int anchor_status;
   int total_passes;
   string stalls;
   bit two_phases;
@@ -113,6 +115,9 @@ module twister_tb;
   logic [20:0] hold_beat;
   int drain_count;
   bit pass_complete;
+  int status_packets;
+  bit anchor_seen;
+  int anchor_cycle;
 
   // SUSTAINED FIGURE
   int position8_cycle [0:CHAINS-1];
@@ -289,10 +294,16 @@ module twister_tb;
     if (!$value$plusargs("cut_spacing=%d", cut_spacing)) begin
       cut_spacing = 317;
     end
-    total_passes = cuts + passes;
+    if (!$value$plusargs("anchored_cuts=%d", anchored_cuts)) begin
+      anchored_cuts = 0;
+    end
+    if (!$value$plusargs("anchor_status=%d", anchor_status)) begin
+      anchor_status = 3;
+    end
+    total_passes = cuts + anchored_cuts + passes;
     two_phases = (test_name == "reset");
     if (chain_shift < 0 || chain_shift >= CHAINS || reset_cycles < 1 || passes < 1 || cuts < 0 || cut_spacing < 1
-        || (total_passes > 1 && (two_phases || test_name == "workload"))) begin
+        || anchored_cuts < 0 || anchor_status < 1 || (total_passes > 1 && (two_phases || test_name == "workload"))) begin
       stop_with_failure("chain_shift, reset_cycles, passes or cuts out of range for this test");
     end
     if (!$value$plusargs("stalls=%s", stalls)) begin
@@ -375,6 +386,9 @@ module twister_tb;
     output_beats_seen = 0;
     drain_count = 0;
     pass_complete = 1'b0;
+    status_packets = 0;
+    anchor_seen = 1'b0;
+    anchor_cycle = 0;
     decoded_count = 0;
   end
 
@@ -438,6 +452,18 @@ module twister_tb;
     end
   endtask
 
+  // Timed cuts fall a little later in each pass. Anchored cuts follow them and walk the reset one cycle further
+  // through the retirement behind the pass's anchor status packet each time, across its page reads and release.
+  function automatic bit cut_due();
+    if (pass_index < cuts) begin
+      return cycle - pass_start >= (pass_index + 1) * cut_spacing;
+    end
+    if (pass_index < cuts + anchored_cuts) begin
+      return anchor_seen && cycle - anchor_cycle >= pass_index - cuts;
+    end
+    return 1'b0;
+  endfunction
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
     random_state <= next_random(random_state);
@@ -474,8 +500,8 @@ module twister_tb;
       reset_countdown <= reset_cycles;
 
     // next pass on the chains moved by one, after a finished pass or at a cut
-    // A cut pass is stopped by a reset a little later each time, and its outputs are checked as a prefix.
-    end else if (pass_complete || (pass_index < cuts && cycle - pass_start >= (pass_index + 1) * cut_spacing)) begin
+    // The outputs of a cut pass are checked as a prefix.
+    end else if (pass_complete || cut_due()) begin
       rst_n <= 1'b0;
       sending <= 1'b0;
       drive_idle();
@@ -621,6 +647,15 @@ module twister_tb;
       end
       chain_pointer[beat[18:16]]++;
 
+      // anchor of the cuts
+      if (packet_beat == 0 && beat[19] && !awaiting_reset) begin
+        status_packets++;
+        if (status_packets == anchor_status) begin
+          anchor_seen <= 1'b1;
+          anchor_cycle <= cycle;
+        end
+      end
+
       // decoded packet starts for the sustained figure
       if (packet_beat == 0 && !beat[19]) begin
         if (decoded_count < PACKET_LOG_DEPTH) begin
@@ -695,6 +730,8 @@ module twister_tb;
       awaiting_reset = 1'b1;
       edges_since_assert = 0;
       ports_closed_seen = 1'b0;
+      status_packets = 0;
+      anchor_seen <= 1'b0;
     end else if (awaiting_reset) begin
       edges_since_assert++;
     end
@@ -759,7 +796,9 @@ module twister_tb;
     // end of run
     if (input_done && !awaiting_reset && !packet_open && !expect_reset_packet && streams_complete(output_phase)) begin
       drain_count++;
-      if (drain_count == DRAIN_CYCLES && pass_index < total_passes - 1) begin
+      if (drain_count == DRAIN_CYCLES && pass_index < cuts + anchored_cuts) begin
+        stop_with_failure($sformatf("pass %0d ended before its cut", pass_index + 1));
+      end else if (drain_count == DRAIN_CYCLES && pass_index < total_passes - 1) begin
         pass_complete <= 1'b1;
       end else if (drain_count == DRAIN_CYCLES) begin
         $display("test %s: %0d output beats in %0d packets, last beat in cycle %0d", test_name, output_beats,
