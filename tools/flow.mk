@@ -12,3 +12,10 @@ LAYOUT = laypnr -no_splash -threads $(THREADS) -exit
 eqcheck: $(BUILD_DIR)/placed.v $(BUILD_DIR)/synth/twister.v
 	python3 tools/eqcheck_job.py --threads $(THREADS) --netlist $< --stages $(BUILD_DIR)/synth/stages \
 	  --folder $(BUILD_DIR)/eqcheck $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) $(RTL_FILES)
+
+# ROUTER OPTIONS
+# The router's tree builder takes the skew bound and may copy clock gates, by options of its own.
+export CLOCK_TREE_TOOL_OPTIONS = -max_skew $(CLOCK_MAX_SKEW) -clone_clock_gates
+
+# After the global route, the router's own command evens out the clock tree on the routes' wires.
+export ROUTE_CLOCK_STEP = tools/route_clock.tcl
