@@ -7,7 +7,7 @@ include flow/config.mk
 include tools/flow.mk
 
 .DEFAULT_GOAL := place
-.PHONY: synth floorplan place reports congestion check-floorplan early picture pins FORCE
+.PHONY: synth floorplan place clock_tree global_route route final signoff reports congestion check-floorplan early picture pins FORCE
 .SECONDARY:
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -54,7 +54,7 @@ run_layout = @mkdir -p $(LOGS); echo "== $(1) $(2)"; start=$$(date +%s); \
 
 physical_settings = PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS MACRO_LIBS
 floorplan_settings = $(physical_settings) CORE_UTILIZATION CORE_ASPECT CELL_GROWTH CORE_MARGIN MIN_STRIP TAP_CELL TAP_DISTANCE
-macros_settings = BANK_CHANNEL STORE_GAP MACRO_ROW_HALO
+macros_settings = BANK_CHANNEL STORE_GAP MACRO_ROW_HALO MACRO_STACK_GAP
 pins_settings = PIN_LAYER
 power_settings = $(sort $(filter GRID_%,$(.VARIABLES)))
 taps_settings = TAP_CELL TAP_DISTANCE MACRO_ROW_HALO
@@ -95,6 +95,73 @@ $(BUILD_DIR)/9_detail_place.odb $(BUILD_DIR)/placed.def $(BUILD_DIR)/placed.v &:
 
 floorplan: $(BUILD_DIR)/3_pins.odb
 
+# CLOCK TREE AND REPAIR
+clock_tree_settings = CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_TREE_BUFFERS CLOCK_MAX_SKEW CLOCK_TREE_TOOL_OPTIONS
+repair_settings = CLOCK_WIRE_LAYER SETUP_MARGIN HOLD_MARGIN
+
+$(BUILD_DIR)/10_clock_tree.odb: $(call stage_inputs,clock_tree,$(BUILD_DIR)/9_detail_place.odb flow/clock_report.tcl $(constraints))
+	$(call run_layout,clock_tree)
+
+$(BUILD_DIR)/11_repair.odb: $(call stage_inputs,repair,$(BUILD_DIR)/10_clock_tree.odb flow/clock_report.tcl $(constraints))
+	$(call run_layout,repair)
+
+clock_tree: $(BUILD_DIR)/11_repair.odb
+
+# ROUTING
+global_route_settings = SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_ADJUST_UPPER SETUP_MARGIN HOLD_MARGIN ROUTE_LEAST_SLACK CLOCK_MAX_SKEW ROUTE_CLOCK_STEP
+
+$(BUILD_DIR)/12_global_route.odb: $(call stage_inputs,global_route,$(BUILD_DIR)/11_repair.odb flow/clock_report.tcl flow/congestion_report.tcl $(ROUTE_CLOCK_STEP) $(constraints))
+	$(call run_layout,global_route)
+
+global_route: $(BUILD_DIR)/12_global_route.odb
+
+detail_route_settings = SIGNAL_LAYERS CLOCK_LAYERS
+
+$(BUILD_DIR)/13_detail_route.odb: $(call stage_inputs,detail_route,$(BUILD_DIR)/12_global_route.odb $(constraints))
+	$(call run_layout,detail_route)
+
+# FINAL VIEWS
+finish_settings = FILL_CELLS TAP_CELL
+
+$(BUILD_DIR)/14_final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(call stage_inputs,finish,$(BUILD_DIR)/13_detail_route.odb)
+	$(call run_layout,finish)
+
+# ECO ROUND
+# Sign-off's extraction is an input when it exists, so a new sign-off run brings the round up to date.
+eco_settings = FILL_CELLS TAP_CELL ECO_SPEF_SLOW ECO_SPEF_FAST ECO_HOLD_MARGIN
+eco_spef = $(wildcard $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST))
+
+$(BUILD_DIR)/15_eco.odb $(BUILD_DIR)/eco.def $(BUILD_DIR)/eco.v &: $(call stage_inputs,eco,$(BUILD_DIR)/14_final.odb $(eco_spef) $(constraints))
+	$(call run_layout,eco)
+
+# GDS
+# KLayout writes the layout with the platform's layer map and the kit's cell layouts; the SRAMs have none.
+gds_settings = PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS GDS_ALLOW_EMPTY
+
+$(BUILD_DIR)/%.gds: $(BUILD_DIR)/%.def $(call hashed,flow/merge_gds.py) $(BUILD_DIR)/settings/gds.txt
+	@echo "== gds $*"
+	@klayout -zz -r flow/merge_gds.py -rd def_file=$< -rd gds_file=$@ -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cell_gds="$(CELL_GDS)" -rd allow_empty="$(GDS_ALLOW_EMPTY)" \
+	  > $(LOGS)/gds_$*.log 2>&1 || { tail -20 $(LOGS)/gds_$*.log; rm -f $@; exit 1; }
+
+# ROUTED REPORTS
+report_final_settings = SIGNAL_LAYERS CLOCK_LAYERS TYPICAL_LIBS
+
+$(REPORTS)/final_func_summary.rpt: $(call stage_inputs,report_final,$(BUILD_DIR)/15_eco.odb flow/clock_report.tcl constraints/func.sdc)
+	$(call run_layout,report_final,func)
+
+$(REPORTS)/final_shift_summary.rpt: $(call stage_inputs,report_final,$(BUILD_DIR)/15_eco.odb flow/clock_report.tcl constraints/shift.sdc)
+	$(call run_layout,report_final,shift)
+
+route: $(BUILD_DIR)/13_detail_route.odb
+final: $(BUILD_DIR)/final.gds $(BUILD_DIR)/eco.gds $(REPORTS)/final_func_summary.rpt $(REPORTS)/final_shift_summary.rpt
+
+# SIGN-OFF
+# The whole sign-off run, then the project's own checks of what the command does not measure.
+signoff: final
+	signoff run signoff/twister.toml
+	$(MAKE) own-checks
+
 # PLACEMENT REPORTS
 report_place_settings = SIGNAL_LAYERS CLOCK_LAYERS
 
@@ -109,7 +176,7 @@ place: $(BUILD_DIR)/9_detail_place.odb reports
 
 congestion_settings = SIGNAL_LAYERS CLOCK_LAYERS
 
-$(REPORTS)/congestion.txt: $(call stage_inputs,congestion,$(BUILD_DIR)/9_detail_place.odb $(constraints))
+$(REPORTS)/congestion.txt: $(call stage_inputs,congestion,$(BUILD_DIR)/9_detail_place.odb flow/congestion_report.tcl $(constraints))
 	$(call run_layout,congestion)
 
 congestion: $(REPORTS)/congestion.txt
@@ -123,7 +190,7 @@ early: $(BUILD_DIR)/placed.def
 	signoff run signoff/twister.toml --early $< --out build/signoff/early
 
 # LAYOUT PICTURE
-picture: $(BUILD_DIR)/placed.def
+picture: $(BUILD_DIR)/eco.def
 	PICTURE_DEF=$< PICTURE_PNG=$(abspath $(BUILD_DIR))/layout.png PICTURE_WIDTH=900 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -gui scripts/layout_picture.tcl
 

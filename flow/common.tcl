@@ -16,13 +16,23 @@ proc read_physical {} {
 }
 
 # TIMING VIEWS
-proc read_timing {} {
-  define_corners slow fast
+# Reports after routing add the typical corner, at which the clock slew is judged.
+proc read_timing {{typical 0}} {
+  if {$typical} {
+    define_corners slow fast typical
+  } else {
+    define_corners slow fast
+  }
   foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
     read_liberty -corner slow $lib
   }
   foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
     read_liberty -corner fast $lib
+  }
+  if {$typical} {
+    foreach lib [concat $::env(TYPICAL_LIBS) $::env(MACRO_LIBS)] {
+      read_liberty -corner typical $lib
+    }
   }
   set_dont_use $::env(LAYOUT_DONT_USE)
 }
@@ -76,8 +86,8 @@ proc read_constraints {} {
 }
 
 # DATABASE
-proc open_stage {name} {
-  read_timing
+proc open_stage {name {typical 0}} {
+  read_timing $typical
   read_db $::build/$name.odb
 }
 
@@ -148,4 +158,10 @@ proc check_macros {} {
     }
   }
   puts "MACROS [llength $macros] fixed, inside the core and apart"
+}
+
+# SLACK
+# The timer keeps seconds inside, and the constraints speak in ps.
+proc worst_slack_ps {side} {
+  return [expr {[sta::worst_slack_cmd $side] * 1e12}]
 }

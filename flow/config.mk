@@ -14,11 +14,13 @@ corner_libs = $(foreach vt,LVT RVT SLVT,\
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 export SLOW_LIBS = $(call corner_libs,SS)
 export FAST_LIBS = $(call corner_libs,FF)
+export TYPICAL_LIBS = $(call corner_libs,TT)
 
 # The SRAMs have a typical view only, which serves at both corners under the SDC's wider derate.
 export MACRO_LIBS = $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeram_256x128.lib
 
-export THREADS = 6
+# The router takes eight threads of the machine's fifteen, which it shares with other work.
+export THREADS = 8
 
 # SYNTHESIS
 # Setup is met at the slow corner, so synthesis maps to it with all three flavours.
@@ -51,6 +53,9 @@ export BANK_CHANNEL = 30
 
 # Gap between a pair and its check store; their backs face each other and nothing is placed there.
 export STORE_GAP = 1.08
+
+# Least gap between the two macros of a bank stack: the M4 corner spacing of the technology LEF.
+export MACRO_STACK_GAP = 0.048
 
 # Rows stop this far from every macro edge, leaving the M4 pins reachable and the gap between facing backs free of rows.
 export MACRO_ROW_HALO = 1.08
@@ -97,3 +102,47 @@ export CLOCK_LAYERS = M4-M7
 # The lanes and the centre may pack to this density around the rotators, which keeps the 448-bit words short;
 # the rows average about 45% once the macros are taken out, and the global route then shows no overflow.
 export PLACE_DENSITY = 0.72
+
+# CLOCK TREE
+# The platform prices clock wires far above what M5 and the layers over it give, which overstates the tree's delay.
+export CLOCK_WIRE_LAYER = M5
+
+# The root and the tree take only the kit's strongest LVT buffers. With the weaker ones the tree builder put
+# BUFx4 and BUFx8 on long wires, which the global routes then found up to 80 ps slower than it had reckoned.
+export CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_L
+export CLOCK_TREE_BUFFERS = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+
+# Skew left to the tree builder, which keeps 30 ps of the specification's 80 for routing and the corners.
+export CLOCK_MAX_SKEW = 50
+
+# REPAIR
+# Setup is aimed a little past met, since routing and extraction still move it by a few ps.
+export SETUP_MARGIN = 5
+
+# Hold is aimed past met by the few ps that flat timing at the array's top reads worse than the block alone.
+export HOLD_MARGIN = 5
+
+# GLOBAL ROUTE
+# Capacity held back for the detailed router: most on M2 and M3, where every cell pin is reached, and a fifth
+# above, where only the bank buses crowd, over the stacks on M6.
+export ROUTE_ADJUST_M2 = 0.45
+export ROUTE_ADJUST_M3 = 0.3
+export ROUTE_ADJUST_UPPER = 0.2
+
+# Detailed routing starts only if setup on the global routes is no worse than this, in ps; it gains a little
+# back in extraction.
+export ROUTE_LEAST_SLACK = -5
+
+# FILL
+# The narrow filler closes gaps of one site, which no other cell fits.
+export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+
+# ECO
+# Sign-off extracts the routed layout afresh, and the round reads that extraction when it is newer.
+export ECO_SPEF_SLOW = build/signoff/twister/parasitics/SS.spef
+export ECO_SPEF_FAST = build/signoff/twister/parasitics/FF.spef
+export ECO_HOLD_MARGIN = 2
+
+# GDS
+export CELL_GDS = $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+export GDS_ALLOW_EMPTY = fakeram.*

@@ -48,12 +48,14 @@ proc put_macro {pattern x y orientation} {
 # BANK STACKS
 # Each bank is a column of two macros flush with the south edge, the upper one flipped so both clock pins meet at mid-height.
 # Pins face the pair's channel: the west bank of a pair is mirrored, the east bank is not.
+# The upper macro starts at least a gap above the lower one before its pins go on track, since the two
+# macros' M4 obstructions face each other and a track's snap alone left them 24 nm apart.
 proc put_bank {bank x pins_east} {
   set low_orientation [expr {$pins_east ? "MY" : "R0"}]
   set high_orientation [expr {$pins_east ? "R180" : "MX"}]
   set low [put_macro "*u_bank_${bank}*u_sram_low*u_macro" $x $::south $low_orientation]
   set top [to_um [[$low getBBox] yMax]]
-  put_macro "*u_bank_${bank}*u_sram_high*u_macro" $x $top $high_orientation
+  put_macro "*u_bank_${bank}*u_sram_high*u_macro" $x [expr {$top + $::env(MACRO_STACK_GAP)}] $high_orientation
 }
 
 set bank_width [to_um [[[find_macro "*u_bank_0*u_sram_low*u_macro"] getMaster] getWidth]]

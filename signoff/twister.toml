@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/twister/synth/twister.v"
-def = "build/twister/final.def"
-gds = "build/twister/final.gds"
+def = "build/twister/eco.def"
+gds = "build/twister/eco.gds"
 
 [[mode]]
 name = "func"
@@ -13,6 +13,9 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+[power]
+workload = "test=workload"
 
 [[macro]]
 name = "fakeram7_64x256"
