@@ -213,7 +213,7 @@ bench:
 	signoff run signoff/twister.toml --only lock,design,bench --out build/signoff/bench
 
 ci-function:
-	signoff run signoff/twister.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/twister.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # BENCH
 # Sign-off's bench writes its own model of the kit's clock-gate cell, so the 32-lane build reads the kit's
