@@ -128,10 +128,10 @@ $(BUILD_DIR)/14_final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(call 
 
 # ECO ROUND
 # Sign-off's extraction is an input when it exists, so a new sign-off run brings the round up to date.
-eco_settings = FILL_CELLS TAP_CELL ECO_SPEF_SLOW ECO_SPEF_FAST ECO_HOLD_MARGIN
+eco_settings = FILL_CELLS TAP_CELL ECO_SPEF_SLOW ECO_SPEF_FAST ECO_HOLD_MARGIN ECO_CLOCK_SLEW ECO_CLOCK_BUFFER
 eco_spef = $(wildcard $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST))
 
-$(BUILD_DIR)/15_eco.odb $(BUILD_DIR)/eco.def $(BUILD_DIR)/eco.v &: $(call stage_inputs,eco,$(BUILD_DIR)/14_final.odb $(eco_spef) $(constraints))
+$(BUILD_DIR)/15_eco.odb $(BUILD_DIR)/eco.def $(BUILD_DIR)/eco.v &: $(call stage_inputs,eco,$(BUILD_DIR)/14_final.odb flow/clock_report.tcl $(eco_spef) $(constraints))
 	$(call run_layout,eco)
 
 # GDS

@@ -134,8 +134,9 @@ export ROUTE_ADJUST_UPPER = 0.2
 export ROUTE_LEAST_SLACK = -5
 
 # FILL
-# The narrow filler closes gaps of one site, which no other cell fits.
-export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+# Each threshold flavour has its own fillers, which the filler placement takes by the implant of the cells
+# beside a gap. The narrow filler closes gaps of one site, which no other cell fits.
+export FILL_CELLS = $(foreach flavour,L R SL,FILLER_ASAP7_75t_$(flavour) FILLERxp5_ASAP7_75t_$(flavour))
 
 # ECO
 # Sign-off extracts the routed layout afresh, and the round reads that extraction when it is newer.
@@ -146,3 +147,8 @@ export ECO_HOLD_MARGIN = 2
 # GDS
 export CELL_GDS = $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 export GDS_ALLOW_EMPTY = fakeram.*
+
+# The specification bounds the clock slew at the typical corner at 60 ps; the round holds the slow corner's,
+# which is never less, to the same number.
+export ECO_CLOCK_SLEW = 60
+export ECO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L

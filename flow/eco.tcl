@@ -24,12 +24,28 @@ proc read_parasitics {} {
   puts "ECO parasitics from the router's extraction"
 }
 
+# CLOCK SLEW
+# Setup repair after the tree may draw a few registers away from their leaf buffer, which leaves them on a long
+# clock wire. The slew is read at the slow corner, which bounds the typical one that the specification limits.
+source flow/clock_report.tcl
+proc slow_clock_pins {} {
+  set slow {}
+  foreach pin [clock_sinks] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $::env(ECO_CLOCK_SLEW)} {
+      lappend slow $pin
+    }
+  }
+  return $slow
+}
+
 # MISSES
 proc count_misses {} {
   set misses [dict create]
   dict set misses setup [expr {[worst_slack_ps max] < 0}]
   dict set misses hold [expr {[worst_slack_ps min] < 0}]
   dict set misses electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+  dict set misses clock [llength [slow_clock_pins]]
   return $misses
 }
 
@@ -37,16 +53,35 @@ read_parasitics
 set before [count_misses]
 set before_setup [worst_slack_ps max]
 set before_hold [worst_slack_ps min]
-puts "ECO before: setup $before_setup ps, hold $before_hold ps, [dict get $before electrical] electrical misses"
+puts "ECO before: setup $before_setup ps, hold $before_hold ps, [dict get $before electrical] electrical misses, [dict get $before clock] slow clock pins"
 
 # REPAIR ROUND
 # Nothing is touched when the routed design meets timing and the electrical limits. Otherwise the fillers make
 # room, the repairs run on extracted wires, and only the nets that they changed are routed again.
 set changed 0
-if {[dict get $before setup] || [dict get $before hold] || [dict get $before electrical] > 0} {
+if {[dict get $before setup] || [dict get $before hold] || [dict get $before electrical] > 0 || [dict get $before clock] > 0} {
   set changed 1
   remove_fillers
   global_route -start_incremental
+
+  # A leaf net with slow clock pins gets a buffer in the middle of them, which drives those pins alone.
+  set slow_nets [dict create]
+  foreach pin [slow_clock_pins] {
+    dict lappend slow_nets [get_full_name [get_property $pin net]] $pin
+  }
+  dict for {net pins} $slow_nets {
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach pin $pins {
+      set box [[sta::sta_to_db_inst [get_property $pin instance]] getBBox]
+      set x_sum [expr {$x_sum + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y_sum [expr {$y_sum + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set count [llength $pins]
+    set location [list [to_um [expr {$x_sum / $count}]] [to_um [expr {$y_sum / $count}]]]
+    insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins $pins -location $location
+    puts "ECO clock buffer at $location for $count pins of $net"
+  }
   if {[dict get $before electrical] > 0} {
     repair_design
   }
@@ -72,10 +107,12 @@ puts $summary [format "changed %d" $changed]
 puts $summary [format "setup_before_ps %.1f" $before_setup]
 puts $summary [format "hold_before_ps %.1f" $before_hold]
 puts $summary [format "electrical_before %d" [dict get $before electrical]]
+puts $summary [format "slow_clock_pins_before %d" [dict get $before clock]]
 set after [count_misses]
 puts $summary [format "setup_after_ps %.1f" [worst_slack_ps max]]
 puts $summary [format "hold_after_ps %.1f" [worst_slack_ps min]]
 puts $summary [format "electrical_after %d" [dict get $after electrical]]
+puts $summary [format "slow_clock_pins_after %d" [dict get $after clock]]
 close $summary
 puts [exec cat $reports/eco.txt]
 

@@ -1,22 +1,32 @@
 Runs
 ====
 
-Each layout run below came from the Makefile on an empty build folder, and the record named beside it gives
-its cause, figures and outcome. The scheduling model's figures stand in its own record (Scheduling model
-run). Setup is timed at SS and hold at FF, both with the 5% derates and the specification's uncertainty, on
-wires estimated from the placement and with ideal clocks. No run has reached the clock tree or routing yet,
-so there is no DRC count.
+Each layout run below came from the Makefile, and the record named beside it gives its cause, figures and
+outcome. The scheduling model's figures stand in its own record (Scheduling model run). Setup is timed at SS
+and hold at FF, both with the 5% derates and the specification's uncertainty. Placement runs are timed on
+wires estimated from the placement with ideal clocks, runs that stopped at the global route on its routes
+with the built tree, and routed runs on the router's extraction. Overflow is counted against the whole
+capacity of each gcell layer, with the count against the capacity left by the layer adjustments in
+brackets. The DRC column is the detailed router's count of markers.
 
-========  ====================  ==================  ========  ========  ==========  ========  ========  ===========  ===========
+========  ====================  ==================  ========  ========  ==========  ========  ========  ===========  ============
 Run       Record                Stage reached       WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC       Core (um2)   Utilization
-========  ====================  ==================  ========  ========  ==========  ========  ========  ===========  ===========
+========  ====================  ==================  ========  ========  ==========  ========  ========  ===========  ============
 place-1   First placement       detailed placement  -48.0     -121.5    met         not run   not run   67,823       46.46%
 place-2   Bank channel fence    detailed placement  +41.4     0         met         not run   not run   68,232       49.09%
 place-3   First placement       detailed placement  +62.0     0         +6.7        0         not run   68,232       46.84%
-========  ====================  ==================  ========  ========  ==========  ========  ========  ===========  ===========
+route-1   First routed pass     global route        -15.1     -35.9     +8.2        0 (308)   not run   68,390       not measured
+route-2   First routed pass     global route        -14.8     -15.1     -6.9        0 (389)   not run   68,390       not measured
+route-3   First routed pass     global route        -66.7     -946.0    +5.4        0 (528)   not run   68,390       not measured
+route-4   First routed pass     detailed route      +27.3     0         +7.7        0 (536)   4         68,390       not measured
+route-5   First routed pass     GDS                 +47.5     0         +6.6        0 (259)   0         68,390       48.94%
+========  ====================  ==================  ========  ========  ==========  ========  ========  ===========  ============
 
-``place-1`` ran on an older working copy of the RTL than the other two. The faults that the flow must stop
-on were made once on copies of ``place-3`` (Flow failure checks).
+``place-1`` ran on an older working copy of the RTL than the other runs. The faults that the flow must stop
+on were made once on copies of ``place-3`` (Flow failure checks). The WNS and hold of ``route-1`` to
+``route-4`` are those on the global routes. The detailed route of ``route-4`` was run once for its marker
+count and run time. The clock tree's trials on the placed design are in their own record (Clock
+tree).
 
-``layout.png`` shows ``place-3``: the placement density over the die, with the bank stacks at both ends and
-the check stores inside them.
+``layout.png`` shows ``route-5``: the placement density over the die after routing and fill, with the bank
+stacks at both ends and the check stores inside them.

@@ -1,0 +1,126 @@
+First routed pass
+=================
+
+This is the first pass of the whole decoder from synthesis to GDS, run ``route-5`` in the table of runs. It
+took the RTL as committed, with the stages after placement that this pass added: clock tree, repair,
+global route, detailed route, fill and final views, the ECO round and the GDS merge. The clock tree's own
+trials stand in Clock tree. Figures on routed wires come from the router's extraction with the platform's
+rules.
+
+Four earlier runs stopped at the global route or at detailed routing, and each changed the flow.
+
+- ``route-1`` had BUFx4 and BUFx8 on the tree's long branches. On the global routes the clock reached a
+  bank's SRAM 87 ps after the register that reads it, and setup missed by 15.1 ps. Its repairs also ran
+  outside the global route's incremental session, so their wires were never routed again.
+- ``route-2`` moved each clock gate to the middle of its registers. Skew on the global routes stayed at
+  96.5 ps and setup at -14.8 ps, with hold at -6.9 ps.
+- ``route-3`` took only the three strong buffers and let the tree builder copy clock gates, but ran its hold
+  repair last on the global routes. The 3,107 hold buffers of that repair and their new routes left setup at
+  -66.7 ps, TNS -946 ps, with slew up to 650 ps on long nets from the bank channels. The stage now repairs
+  twice, the second time on the routes of the first round's changes, and the second round repairs slew too.
+- ``route-4`` passed the global route at +27.3 ps. Its detailed route left 4 spacing markers on M4 where the
+  two macros of each bank stack met 24 nm apart. The upper macro now starts at least the M4 corner spacing
+  above the lower one before its pins are snapped to a track.
+
+Clock tree
+----------
+
+The tree has 729 buffers under a root at mid-height, and the tree builder made 290 copies of clock gates.
+The SRAM clock pins sit on the register tree. Insertion and skew are the late arrivals at SS over the
+28,830 sinks, SRAM clock pins included.
+
+==============================  ==================  ==================  ==================
+Figure                          After the tree      Global routes       Routed, extracted
+==============================  ==================  ==================  ==================
+Insertion delay at SS           289.5 to 311.6 ps   308.3 to 391.2 ps   281.3 to 328.7 ps
+Skew at SS                      22.1 ps             82.9 ps             47.3 ps
+SRAM clock pins at SS           290 to 309 ps                           281 to 292 ps
+Largest clock slew at SS        45.5 ps             190.4 ps            48.0 ps
+Largest clock slew at TT                                                36.0 ps
+==============================  ==================  ==================  ==================
+
+The global routes read the long branches up to 80 ps slower than extraction does. Before the ECO round
+three registers of bank 0's read word had 107 ps of clock slew at TT, since setup repair had drawn them
+40 um from their leaf buffer. The ECO round gave them a buffer of their own.
+
+Repair, global route and detailed route
+---------------------------------------
+
+=============================================  ============================================
+Figure                                         Value
+=============================================  ============================================
+Setup at SS after repair, placement wires      +24.9 ps, TNS 0
+Hold at FF after repair                        +7.0 ps
+Hold buffers after the tree                    3,947, of which 191 in chains to SRAM pins
+Hold buffers in the global route's repairs     4,645
+Setup at SS on the global routes               +37.0 ps, TNS 0
+Hold at FF on the global routes                +8.4 ps
+Global-route overflow, adjusted capacity       259 tracks in 251 gcell layers
+Global-route overflow, whole capacity          0
+Detailed-route violations                      0, after 1.2 minutes on eight threads
+=============================================  ============================================
+
+Most of the adjusted overflow lies on M6 and M2 along the pin edges of the bank macros and in the
+2.16 um margin under the stacks. The router's own message said that every such gcell had free tracks, and
+detailed routing closed without a marker.
+
+The 8,592 hold buffers are far more than the 2,120 SRAM inputs alone would need. Most came on the global
+routes, where the clock's latency moved by up to 80 ps against the tree's own estimate. This is the count
+that the design review's R9 asks for.
+
+Crossing the bank stacks
+------------------------
+
+The cut through the middle of each column, on the global routes of this pass, against the first placement
+(First placement).
+
+========================  =====  ==============  ==============  ==================================
+Column                    Nets   M6, placement   M6, this pass   Strip above, this pass (M2, M4, M6)
+========================  =====  ==============  ==============  ==================================
+Bank 1                    1,804  1,006 of 1,505  1,288 of 1,505  611/652, 490/524, 355/393
+West check store          1,804  885 of 1,354    1,145 of 1,354  780/903, 558/726, 434/544
+East check store          1,791  925 of 1,354    1,155 of 1,354  761/903, 564/726, 425/544
+Bank 2                    1,794  1,028 of 1,505  1,290 of 1,505  596/652, 453/524, 351/393
+========================  =====  ==============  ==============  ==================================
+
+The crossing carries the same nets as at the first placement, and over the stacks it now uses 85% of M6
+against two thirds. The hold buffers and repair buffers in the channels add their wires to the same
+crossing. No gcell over a stack overflows its whole capacity.
+
+Routed timing
+-------------
+
+Each mode's own constraints, behind the built tree, on the routed and filled design after the ECO round.
+
+=====  ===============  ==================================================================
+Mode   Check            Worst path
+=====  ===============  ==================================================================
+func   setup at SS      +47.5 ps, lane group 8's drain slot to a lane's posterior register
+func   hold at FF       +6.6 ps, the west channel's reset copy into a lane's scan input
+shift  setup at SS      +4,212.2 ps, the scan enable into the read rotator's output register
+shift  hold at FF       +6.6 ps, the same path as in func
+=====  ===============  ==================================================================
+
+No pin breaks a slew, capacitance or fanout limit. The layout has 108,586 cells besides taps and fillers,
+18,037 um2 of them, and utilization is 48.94% of the core with taps and macros. SLVT cells are 3.7% of
+the cells.
+
+Stage times
+-----------
+
+==============================  ========
+Stage                           Time (s)
+==============================  ========
+Clock tree                      14
+Repair                          36
+Global route with its repairs   98
+Detailed route                  79
+Fill and final views            14
+ECO round with its reroute      45
+==============================  ========
+
+Not run and open
+----------------
+
+- The SRAMs have typical views only, so every figure through them is an estimate under the 10% derate.
+- The equivalence check of the routed netlist, with its 290 copied clock gates, was not run in this pass.
