@@ -8,11 +8,12 @@ set block [ord::get_db_block]
 # PARASITICS
 # Sign-off's own extraction is read where it was made from this same routed database; otherwise the router
 # extracts the wires itself with the platform's rules.
-proc read_parasitics {} {
+# After the round's own changes the wires are always extracted afresh.
+proc read_parasitics {{fresh 0}} {
   set slow $::env(ECO_SPEF_SLOW)
   set fast $::env(ECO_SPEF_FAST)
   set database [file mtime $::build/14_final.odb]
-  if {[file exists $slow] && [file exists $fast] && [file mtime $slow] > $database && [file mtime $fast] > $database} {
+  if {!$fresh && [file exists $slow] && [file exists $fast] && [file mtime $slow] > $database && [file mtime $fast] > $database} {
     read_spef -corner slow $slow
     read_spef -corner fast $fast
     puts "ECO parasitics from sign-off's extraction"
@@ -98,7 +99,19 @@ if {[dict get $before setup] || [dict get $before hold] || [dict get $before ele
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
-  read_parasitics
+  read_parasitics 1
+}
+
+# ROUTER MARKERS
+set violations 0
+if {$changed} {
+  set report [open $reports/eco_drc.rpt]
+  while {[gets $report line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $report
 }
 
 # RESULT
@@ -113,8 +126,12 @@ puts $summary [format "setup_after_ps %.1f" [worst_slack_ps max]]
 puts $summary [format "hold_after_ps %.1f" [worst_slack_ps min]]
 puts $summary [format "electrical_after %d" [dict get $after electrical]]
 puts $summary [format "slow_clock_pins_after %d" [dict get $after clock]]
+puts $summary [format "router_violations %d" $violations]
 close $summary
 puts [exec cat $reports/eco.txt]
+if {$violations > 0} {
+  error "the ECO round's reroute left $violations markers, see $reports/eco_drc.rpt"
+}
 
 save_stage 15_eco
 write_def $build/eco.def
