@@ -203,11 +203,10 @@ run record *Scheduling model run*        written (R12)
 This table changes as each of them lands.
 
 
-Changes after the review
-========================
+Review of the changes
+=====================
 
-Later work changed the design in ways that the review did not see. None of
-them has had a review of its own yet.
+Later work changed the design in ways that the first review did not see.
 
 * The check store writes a layer's records at fixed cycles, 27 to 33 after its
   slot 0, and holds a staging read of a slot with pending writes. The
@@ -222,3 +221,70 @@ them has had a review of its own yet.
   89,101 cells against the plan's estimate of about 50,000.
 * The rotators, lane groups and check store sit under one datapath level,
   ``u_datapath``, and the reset tree is three stages deep.
+
+These changes had a review of their own, on the same terms as the first: a
+reviewer with no part in them, the requirements and the design as documented
+at commit 6f8c4dd, concrete cases worked through the RTL bench and the first
+placement, and only faults that could be shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - minor
+     - The check store's timing rules were off by up to two cycles. The
+       scheduler decides a start two cycles before slot 0 is in the issue
+       register, not one. In the bench's short run (chain 1, T = 0) slot 0 of
+       row 0 was issued in cycle 85, the repeated row's request came at 111,
+       its reads waited out the writes to 124, stage_done rose at 128 and the
+       next slot 0 was issued at 131, 46 cycles later and not the 44 the
+       documents gave.
+     - The specification and the interface now give the rule as c - 2, the
+       no-bubble bound as two cycles, the repeated row as 46 cycles, and the
+       pending hold as a safety net that the fixed write cycles already cover.
+     - Bench run short, and the surviving check-store mutant listed in the
+       mutant report, which is this hold.
+   * - C2
+     - minor
+     - A chain running alone, or two chains in turn, run a layer with staged
+       records every 45 or 46 cycles, not every 40. A chain's staging request
+       comes 26 cycles after its last slot 0, in its own record writes. In the
+       bench's single run the gaps were 41 cycles 38 times (first updates),
+       45 cycles 61 times and 46 cycles 20 times.
+     - The specification's cadence paragraph now gives 45 or 46 cycles, and
+       says that three chains fit with no slack. The six-chain rate is not
+       affected (97.0%). Letting a staging read of a slot with no pending
+       write go ahead of the writes would recover the cycles (98.5% in the
+       scheduling model), and is left for a later change.
+     - Bench runs single and parity.
+   * - C3
+     - serious
+     - The power grid puts a via stack from M5 to M8 at every crossing of an M5
+       and an M8 strap over a macro, with an M6 pad 1.536 um tall. Over bank 1
+       there are 102 stacks in 17 bands, which block about 438 of the 1,505 M6
+       tracks. The global route counts none of them, so the 1,809 nets over
+       bank 1 use about 94% of the straight tracks, not two thirds, and more
+       than the flow's own 20% reserve allows.
+     - None applied yet. The first routed pass (run record *First routed
+       pass*, ``route-5``) detailed-routed with no router marker, and
+       sign-off's routing check passed on it, so the crossing routes as it
+       stands. If a change adds nets over the inner stacks, the first step is
+       to keep via stacks over the inner columns on only one M8 band in two or
+       three, and to block M6 at the remaining bands for the global route.
+     - Run record *First routed pass* and sign-off's routing check on
+       ``route-5``.
+
+The review found sound: no record write and staging read meet in one macro,
+the lanes' record registers hold long enough, no staging read returns stale
+records (stress runs of six chains with T = 0 to 6 at 64 and 32 lanes passed
+against the model), the bank read and write paths and their hold at the macro
+inputs, the pin counts and pitch, the outline arithmetic, the clock insertion
+budget, the IR drop estimate, the reset behaviour at the ports for every pulse
+length, and finding R10 on the placed design (each lane group's flops lie in
+one field, at most 153 um wide).

@@ -370,7 +370,7 @@ check-store slot           rows r and r + 6 of one chain             They share 
 check-store slot           a row's record write and the staging      The write comes first. The check store holds
                            read for its next update                  the staging read until the row's last record
                                                                      write, so the next update of the same row
-                                                                     starts 44 cycles after the previous one
+                                                                     starts 46 cycles after the previous one
                                                                      instead of 40.
 check-store macro          record write and staging read in one      The record writes have fixed cycles, 27 to
                            cycle                                     33 cycles after their layer's slot 0 is

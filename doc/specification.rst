@@ -405,13 +405,15 @@ stage_done high                        from R + 11
 * A record write in the way of a staging read, or a cycle in which the read is
   held for a pending slot (below), delays the rest of the staging by one
   cycle.
-* A layer with staged records may have slot 0 in the issue register in cycle c
-  only if stage_done was 1 in cycle c - 1 and c - 1 > R.
-* The lanes take the staged records at E2 of the layer's slot 0. The scheduler
-  sends the next request at least two cycles after that slot's issue, so no
-  new read overwrites the buffer before the lanes have taken it.
-* A request no later than three cycles after the running layer's slot 0 is
-  done in time for the next layer to follow without a bubble.
+* The scheduler decides a start two cycles before slot 0 reaches the issue
+  register, so a layer with staged records has slot 0 there in cycle c only
+  if stage_done was 1 in cycle c - 2 and c - 2 > R.
+* The lanes take the staged records at E2 of the layer's slot 0, at the edge
+  that ends c0 + 2. The scheduler may send the next request in the cycle of
+  that slot's issue, because the first new read is captured at the edge that
+  ends c0 + 3, one cycle after the lanes have taken the buffer.
+* A request no later than two cycles after the running layer's slot 0 is done
+  in time for the next layer to follow without a bubble.
 * The writes read the lanes' record registers directly. These hold a layer's
   records from E19 of its slot 0 until E18 of the next layer's slot 0, which
   is c0 + 33, so the last west write comes in the last cycle it can.
@@ -427,14 +429,18 @@ middle and the model measured 97.3% (run record *Scheduling model run*, option
 and the bench measures 97.0% on it (see Throughput).
 
 A staging read of a slot must follow the write of the same row's previous
-update. The check store enforces this itself. A slot is marked pending from
-the issue of slot 0 of any update but the last, until its last record write,
-and a staging read of a pending slot waits. This binds when a chain's next
-layer updates the same row, as row 0 does at the start of every block and
-every layer does in a block with T = 0. The last west write is at c0 + 33, the
-seven reads follow at c0 + 34 to c0 + 40, stage_done rises at c0 + 43, and the
-layer starts at c0 + 44, four cycles later than the hazard guard alone would
-allow. The scheduler has no rule of its own for this case.
+update. This happens when a chain's next layer updates the same row, as row 0
+does at the start of every block and every layer does in a block with T = 0.
+A chain can be selected again no earlier than 26 cycles after its last slot
+0, so its request meets its own record writes, the reads wait for them, and
+stage_done rises at c0 + 43 or later. With the two cycles from the start
+decision to the issue register and the parity of the row, slot 0 of the
+repeated row is issued at c0 + 46 in every case the bench runs. The check
+store also marks a slot pending from the issue of slot 0 of any update but the
+last until its last record write, and holds a staging read of a pending slot.
+The fixed write cycles already keep those reads back, so this hold is a
+safety net that no run has seen decide anything. The scheduler has no rule of
+its own for this case.
 
 
 Scheduling
@@ -521,11 +527,15 @@ the free list after the egress has read it.
 
 The guard binds in normal operation, because the parity preference can pick
 the same chain again well within 40 cycles. It also sets how many chains the
-engine needs. One ready chain runs a layer every 40 cycles (15 of 40 cycles
-busy), or every 44 when it updates the same row twice in a row (see
-Check-message store). Two alternate at 15 cycles each and then wait for the
-guard (30 of 40). Three or more can keep the engine full, because in the
-rotation a chain's next turn comes at least 45 cycles after its last.
+engine needs. A chain's staging request comes no earlier than 26 cycles
+after its last slot 0, in its own record writes, so a chain running alone runs
+a layer with staged records every 45 or 46 cycles (15 of 45 cycles busy), and
+every 46 when it updates the same row twice in a row (see Check-message
+store). Two chains alternate at 15 cycles each and then wait (30 of 45). Three
+chains fit with no slack, and six keep the engine full: in the rotation a
+chain's next turn comes about 90 cycles after its last. The bench's single
+run shows start gaps of 41 cycles (first updates, which stage nothing), 45 and
+46.
 
 Retirement and egress room
 --------------------------
@@ -792,9 +802,12 @@ bank 2               1,789  1,028 of 1,505  336/645, 250/519, 224/389
 The count over bank 1 is about twice the plan's. Because the bank registers
 sit near the rotators, each bank's own read and write words cross the inner
 stack, ``4 x 448 = 1,792`` nets, and 17 address, enable and clock nets come
-with them. They use two thirds of the M6 tracks over the stack, and the global
-route shows no overflow, so the fallback of a pair of four macros turned R90
-and R270 is not needed.
+with them. They use two thirds of the raw M6 tracks over the stack, but the
+power grid's via stacks over the macros cut about 438 of the 1,505 tracks,
+which the global route does not count, so about 94% of the straight tracks
+are in use (design review, finding C3). The first routed pass detailed-routed
+with no marker, so the fallback of a pair of four macros turned R90 and R270
+is not needed as the design stands.
 
 Pins
 ----

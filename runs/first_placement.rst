@@ -103,8 +103,11 @@ Bank 2                    1,789  1,028 of 1,505  336/645, 250/519, 224/389
 Bank 3 (east end)         0      0 of 1,505      83/645, 0/519, 58/389
 ========================  =====  ==============  ==================================
 
-The 1,809 nets over bank 1 use about two thirds of the 3,058 tracks offered there, and no gcell overflows.
-This matches the design review's count of about 1,870 nets, so the fallback of turned pairs is not needed.
+The 1,809 nets over bank 1 use about two thirds of the 3,058 tracks that the global route offers there, and
+no gcell overflows. The global route does not count the power grid's via stacks over the macros, whose M6
+pads cut about 438 of the 1,505 M6 tracks, so about 94% of the straight M6 tracks over bank 1 are in use
+(design review, finding C3). The count matches the first review's estimate of about 1,870 nets, and the
+first routed pass routed the crossing with no marker, so the fallback of turned pairs is not needed.
 
 Density
 -------
