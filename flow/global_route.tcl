@@ -82,7 +82,7 @@ if {$physical_overflow > 0} {
   lappend faults "global route overflows the whole capacity by $physical_overflow tracks, see $reports/route_congestion.txt"
 }
 if {$wns < $::env(ROUTE_LEAST_SLACK)} {
-  lappend faults "setup slack on the global routes is $wns ps, under $::env(ROUTE_LEAST_SLACK) ps"
+  lappend faults [format "setup slack on the global routes is %.1f ps, under %s ps" $wns $::env(ROUTE_LEAST_SLACK)]
 }
 if {[llength $faults] > 0} {
   write_db $build/12_global_route_rejected.odb

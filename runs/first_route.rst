@@ -105,6 +105,26 @@ No pin breaks a slew, capacitance or fanout limit. The layout has 108,586 cells 
 18,037 um2 of them, and utilization is 48.94% of the core with taps and macros. SLVT cells are 3.7% of
 the cells.
 
+Sign-off checks
+---------------
+
+We ran the sign-off command's groups on this layout one ``--only`` call at a time, each with its own
+output folder, since together they take longer than the session had left.
+
+===========================================  ==============================================================
+Checks                                       Outcome
+===========================================  ==============================================================
+equiv, structure, crossings                  pass; the routed netlist with its gate copies is proved equal
+placement, macros, grid, routing, antenna    pass; the routing check took 31 minutes
+lvs                                          pass; the SRAMs are black boxes taken as their LEF pins
+timing, func mode                            setup +59.5 ps at SS, hold +5.6 ps at FF, +13.2 ps at TT
+timing, shift mode                           setup +4,224.6 ps and hold +18.7 ps at SS
+===========================================  ==============================================================
+
+Each of these checks failed only on its row in the list of open items, which said that no routed layout
+existed yet. Sign-off's extraction reads the func mode's setup 12 ps better than the router's. Its worst
+hold path at FF is a register-to-register path inside bank 2's read word, at +5.6 ps.
+
 Stage times
 -----------
 

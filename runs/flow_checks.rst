@@ -19,6 +19,20 @@ Unconnected supply         the power stage without the macro grid's M4      deta
                            to M5 vias                                                            from the rest of the net
 =========================  ===============================================  ===================  ======================================================
 
+The global route stage has to stop short of detailed routing on a route that overflows the whole capacity
+of a gcell layer or leaves setup under -5 ps. We ran the stage twice on copies of the repaired database of
+``route-5`` (First routed pass), with settings given on the command line, and each run stopped with a
+non-zero exit and kept its route under the rejected name.
+
+====================  ==========================================  =========================================================
+Fault                 How it was made                             What it said
+====================  ==========================================  =========================================================
+Overflow              signals held to M2 to M4 by SIGNAL_LAYERS   39,486 tracks over the whole capacity, and setup at
+                                                                  -161.6 ps as well
+Setup on the routes   85% of every layer held back by the three   setup at -267.6 ps, with no gcell over its whole
+                      ROUTE_ADJUST settings                       capacity
+====================  ==========================================  =========================================================
+
 For the floorplan and scan check we turned the upper macro of bank 1 from MX to R0 and moved ``in_valid``
 to the east edge on M4, then ran ``scripts/check_floorplan.tcl`` on that database. It exited with 1 and
 these lines::
