@@ -162,6 +162,50 @@ signoff: final
 	signoff run signoff/twister.toml
 	$(MAKE) own-checks
 
+# OWN CHECKS
+# Each check reads the layout as it stands and fails when an input is missing, so none of them starts a layout stage.
+.PHONY: own-checks scan-check xcheck xcheck-netlist clock-check area-check vt-check
+
+include tools/xcheck.mk
+
+CHECKS_DIR = build/checks
+CHECK_DEF ?= $(BUILD_DIR)/eco.def
+CHECK_NETLIST ?= $(BUILD_DIR)/eco.v
+CHECK_SPEF ?=
+XCHECK_BENCH ?= tb/twister_xcheck_tb.sv
+CHECK_TOOL = openroad -no_splash -exit -threads 4
+OWN_CHECKS = scan-check xcheck xcheck-netlist clock-check area-check vt-check
+
+scan-check:
+	python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --build $(CHECKS_DIR)/scan --threads 4
+
+xcheck:
+	python3 scripts/reset_xcheck.py --simulate "$(XCHECK_SIMULATE)" --bench $(XCHECK_BENCH) --build $(CHECKS_DIR)/xcheck
+
+xcheck-netlist:
+	python3 scripts/reset_xcheck.py --simulate "$(XCHECK_SIMULATE_NETLIST)" --bench $(XCHECK_BENCH) --netlist $(CHECK_NETLIST) --build $(CHECKS_DIR)/xcheck_netlist
+
+clock-check:
+	CHECK_DEF=$(CHECK_DEF) CHECK_SDC=constraints/func.sdc CHECK_SPEF=$(CHECK_SPEF) CHECK_WORK=$(CHECKS_DIR)/clock \
+	  $(CHECK_TOOL) scripts/clock_tree_check.tcl
+
+area-check:
+	CHECK_DEF=$(CHECK_DEF) $(CHECK_TOOL) scripts/area_check.tcl
+
+vt-check:
+	CHECK_DEF=$(CHECK_DEF) $(CHECK_TOOL) scripts/vt_share.tcl
+
+# Every check runs even after another has failed. Its figures and verdict are shown, and its log is kept.
+own-checks:
+	@mkdir -p $(CHECKS_DIR)
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check > $(CHECKS_DIR)/$$check.log 2>&1 || failed=1; \
+	  grep -E '^(FIGURE|PASS|FAIL) ' $(CHECKS_DIR)/$$check.log || echo "FAIL $$check: no verdict, see $(CHECKS_DIR)/$$check.log"; \
+	done; \
+	exit $$failed
+
 # PLACEMENT REPORTS
 report_place_settings = SIGNAL_LAYERS CLOCK_LAYERS
 
