@@ -54,7 +54,23 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set best_distance $distance
     }
   }
-  lappend chains [lmap flop $best {lindex $flop 0}]
+  set order [lmap flop $best {lindex $flop 0}]
+
+  # The last flop drives its scan output in operation too, so it must be one that reset clears, or the port
+  # stays unknown after reset. The reset flop nearest the end of the order takes the last place. Synthesis
+  # names a register with a synchronous reset $_SDFF_ or $_SDFFE_; one whose reset waits for its enable
+  # ($_SDFFCE_) does not count.
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    set name [[lindex $order $index] getName]
+    if {[string match {*$_SDFF_*} $name] || [string match {*$_SDFFE_*} $name]} {
+      break
+    }
+  }
+  if {$index < 0} {
+    error "chain $chain has no flop that reset clears"
+  }
+  set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+  lappend chains $order
 }
 
 # OUTPUT NETS

@@ -125,6 +125,36 @@ Each of these checks failed only on its row in the list of open items, which sai
 existed yet. Sign-off's extraction reads the func mode's setup 12 ps better than the router's. Its worst
 hold path at FF is a register-to-register path inside bank 2's read word, at +5.6 ps.
 
+Scan outputs after reset
+------------------------
+
+The reset check of the routed netlist found six scan outputs unknown in every functional cycle after reset.
+Each of those chains ended on a register that reset does not clear, and a chain's last flop drives its
+scan output in operation too. The stitch now gives the last place of each chain to the reset register
+nearest the end of its order, and run ``route-6`` repeated the flow from the stitch onwards.
+
+=====================================  ==================  ==================
+Figure                                 route-5             route-6
+=====================================  ==================  ==================
+Setup at SS, func, extracted           +47.5 ps            +58.5 ps
+Hold at FF, func and shift             +6.6 ps             +6.9 ps
+Setup on the global routes             +37.0 ps            +14.2 ps
+Global-route overflow, adjusted        259 tracks          202 tracks
+Detailed-route violations              0 in 1.2 minutes    0 in 1.8 minutes
+Insertion delay at SS, extracted       281.3 to 328.7 ps   288.9 to 325.2 ps
+Skew at SS, extracted                  47.3 ps             36.2 ps
+Largest clock slew at TT, extracted    36.0 ps             33.2 ps
+Clock buffers, clock-gate copies       729, 290            906, 230
+Hold buffers                           8,592               9,773
+Cells besides taps and fillers         108,586             110,000
+Utilization                            48.94%              49.07%
+SLVT share of cells                    3.7%                4.1%
+ECO round                              one clock buffer    nothing to fix
+=====================================  ==================  ==================
+
+The sign-off checks above ran on ``route-5``. ``route-6`` differs in the order of the scan chains' last
+flops and in what the flow rebuilt after them, and has not been through sign-off's checks.
+
 Stage times
 -----------
 
@@ -143,4 +173,6 @@ Not run and open
 ----------------
 
 - The SRAMs have typical views only, so every figure through them is an estimate under the 10% derate.
-- The equivalence check of the routed netlist, with its 290 copied clock gates, was not run in this pass.
+- ``make signoff`` was not run whole. Its DRC alone checks 154 windows of 10 um, about 90 minutes on three
+  cores, and the routing check took 31 minutes, so each group ran by itself as listed above.
+- ``route-6`` has not been through sign-off's checks.
