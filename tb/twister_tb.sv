@@ -757,12 +757,13 @@ module twister_tb;
     hold_beat = beat;
 
     // output beat taken
-    // Until the logic is in reset, beats still belong to the traffic before it. The reset status packet then
-    // opens the new epoch, and any other beat in its place fails.
+    // Until the ports have closed for the reset, beats still belong to the traffic before it, or to the random
+    // start state before the first reset, which can itself offer a reset status beat. Only after that does the
+    // reset status packet open the new epoch, and any other beat in its place fails.
     if (out_valid === 1'b1 && out_ready) begin
       output_progress = cycle;
       last_output_cycle = cycle;
-      if (awaiting_reset && beat == 21'h08_8000 && (edges_since_assert >= 1 || !started)) begin
+      if (awaiting_reset && beat == 21'h08_8000 && ports_closed_seen) begin
         started = 1'b1;
         awaiting_reset = 1'b0;
         output_phase = input_phase;
