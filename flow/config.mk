@@ -78,6 +78,10 @@ export GRID_M8_PITCH = 10.8
 export GRID_M9_WIDTH = 1.6
 export GRID_M9_PITCH = 21.6
 
+# Rows of cuts in each via of the stacks from the M5 straps over a macro up to M8; two rows keep the stack's
+# M6 pads under the deck's 640 nm.
+export GRID_MACRO_STACK_ROWS = 2
+
 # The deck wants 45 nm between V6 cuts and wider spacing on V8 than the generated arrays give.
 export GRID_V6_CUT_PITCH = 0.078
 export GRID_V8_CUT_PITCH = 0.114

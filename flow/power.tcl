@@ -37,7 +37,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(GRID_V8_CUT_PITCH)
 define_pdn_grid -name macros -macro -cells {fakeram.*} -voltage_domains CORE -grid_over_boundary
 add_pdn_stripe -grid macros -layer M5 -width $::env(GRID_M5_WIDTH) -pitch $::env(GRID_M5_PITCH) -offset [expr {$::env(GRID_M5_PITCH) / 4}]
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $::env(GRID_V6_CUT_PITCH)
+# The stack's M6 and M7 pads take the size of its via arrays, and across a full-width M8 strap they broke the
+# deck's 640 nm limit on M6 height and the V7 enclosure at the strap's edge, so each array keeps to a few rows.
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $::env(GRID_V6_CUT_PITCH) -max_rows $::env(GRID_MACRO_STACK_ROWS)
 
 pdngen
 

@@ -21,6 +21,7 @@ route-3   First routed pass     global route        -66.7     -946.0    +5.4    
 route-4   First routed pass     detailed route      +27.3     0         +7.7        0 (536)   4         68,390       not measured
 route-5   First routed pass     GDS                 +47.5     0         +6.6        0 (259)   0         68,390       48.94%
 route-6   First routed pass     GDS                 +58.5     0         +6.9        0 (202)   0         68,390       49.07%
+route-7   First routed pass     GDS                 +20.9     0         +6.8        0 (585)   0         68,390       49.00%
 ========  ====================  ==================  ========  ========  ==========  ========  ========  ===========  ============
 
 ``place-1`` ran on an older working copy of the RTL than the other runs. The faults that the flow must stop
@@ -29,5 +30,5 @@ on were made once on copies of ``place-3`` (Flow failure checks). The WNS and ho
 count and run time. The clock tree's trials on the placed design are in their own record (Clock
 tree).
 
-``layout.png`` shows ``route-6``: the placement density over the die after routing and fill, with the bank
+``layout.png`` shows ``route-7``: the placement density over the die after routing and fill, with the bank
 stacks at both ends and the check stores inside them.

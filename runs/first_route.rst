@@ -155,6 +155,53 @@ ECO round                              one clock buffer    nothing to fix
 The sign-off checks above ran on ``route-5``. ``route-6`` differs in the order of the scan chains' last
 flops and in what the flow rebuilt after them, and has not been through sign-off's checks.
 
+Macro via stacks
+----------------
+
+Sign-off's DRC on ``route-5`` found two rules broken that stock blocks keep. M6.W.2, the 640 nm limit on
+the height of an M6 shape, failed 42 times, and V7.M7.EN.1, the enclosure of V7 by M7, 3 times, in 154 of
+the die's 767 windows. Every marker lay over a bank or check-store macro, where the grid joins the M5 straps
+to the M8 straps by via stacks and no M6 or M7 strap runs. The stack's M6 pads took the full 1.536 um of
+the via arrays under a 1.6 um M8 strap. The 136,493 markers of the other rules lie in rules that stock
+blocks break too.
+
+The macro grid's stacks now keep to two rows of cuts, and run ``route-7`` repeated the flow from the power
+grid onwards. We ran the kit's deck on two clips of each GDS, over bank 1's stack (x 60 to 100 um, y 0 to
+50 um) and over bank 2's (x 505 to 525 um, y 30 to 45 um).
+
+=================  ============  ============
+Rule, both clips   route-6       route-7
+=================  ============  ============
+M6.W.2             63            0
+V5.M6.AUX.2        49            13
+=================  ============  ============
+
+The clips also showed M4.S.3, M4.S.4 and two via rules in ``route-7`` only, each at the clip's cut edge or
+inside a via cell where the clip cut it. V7.M7.EN.1 did not show in either clip of either run, so its fix
+is not confirmed. Sign-off's DRC has not run on ``route-7``.
+
+=====================================  ==================
+Figure                                 route-7
+=====================================  ==================
+Setup at SS, func, extracted           +20.9 ps
+Hold at FF, func and shift             +6.8 ps
+Setup on the global routes             +18.7 ps
+Global-route overflow, adjusted        585 tracks
+Detailed-route violations              0 in 1.7 minutes
+Insertion delay at SS, extracted       289.6 to 347.8 ps
+Skew at SS, extracted                  58.2 ps
+Largest clock slew at TT, extracted    35.6 ps
+Clock buffers, clock-gate copies       752, 306
+Hold buffers                           9,301
+Cells besides taps and fillers         109,564
+Utilization                            49.00%
+SLVT share of cells                    3.5%
+ECO round                              nothing to fix
+=====================================  ==================
+
+The new placement from the power grid onwards moved setup by 38 ps and the longest clock branch by 23 ps
+against ``route-6``. The insertion delay now lies 2.2 ps under the specification's 350 ps.
+
 Stage times
 -----------
 
@@ -175,4 +222,4 @@ Not run and open
 - The SRAMs have typical views only, so every figure through them is an estimate under the 10% derate.
 - ``make signoff`` was not run whole. Its DRC alone checks 154 windows of 10 um, about 90 minutes on three
   cores, and the routing check took 31 minutes, so each group ran by itself as listed above.
-- ``route-6`` has not been through sign-off's checks.
+- ``route-6`` and ``route-7`` have not been through sign-off's checks.
