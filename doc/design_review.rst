@@ -180,28 +180,29 @@ timing margins at SS, and the 3.02 Gb/s arithmetic.
 What exists now
 ===============
 
-"Passing" above means the sign-off bench at commit bd37018, in which all twelve
+"Passing" above means the sign-off bench at commit 4e71bb0, in which all twelve
 bench runs passed and the workload run measured a sustained rate of 97.0%.
 
 =======================================  ==========================================================
 item                                     state
 =======================================  ==========================================================
 bench runs restart, malformed, short,    passing, with the one-cycle reset runs on short and
-workload, reset, quota and parity        offsets
-``make bench32``                         not written yet, and the target runs nothing
-four-state reset simulation              not written yet
-scan shift simulation                    not written yet
-constraints/shift.sdc                    written, timed on ``place-3`` with ideal clocks, full
-                                         shift timing comes with the first full pass
-run record *First placement*             written (R1 crossings, R9 density), hold-buffer count
-                                         comes after the clock tree
-``make check-floorplan`` in CI           passes on ``place-3`` and fails on a bad layout (run
-                                         record *Flow failure checks*), no lane-group item yet
+workload, reset, quota and parity        offsets, and on both netlists (gate-level simulation)
+``make bench32``                         passing, single and parity cases at LANES = 32
+four-state reset simulation              passing on the RTL, run on the routed netlist of
+                                         ``route-5`` where six scan outputs were unknown, fixed in
+                                         ``route-6`` (run record *Own checks*)
+scan shift simulation                    passing, all eight chains of the routed netlist
+constraints/shift.sdc                    timed by sign-off on ``route-5``, setup and hold met at
+                                         SS, TT and FF
+run record *First placement*             written (R1 crossings, R9 density)
+run record *First routed pass*           written (R1 routed, R9 hold-buffer count, R5 shift
+                                         timing)
+``make check-floorplan`` in CI           passes and fails on a bad layout (run record *Flow
+                                         failure checks*), with no lane-group item, so R10 rests
+                                         on the second review's count on ``place-3``
 run record *Scheduling model run*        written (R12)
 =======================================  ==========================================================
-
-This table changes as each of them lands.
-
 
 Review of the changes
 =====================
