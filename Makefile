@@ -157,10 +157,13 @@ route: $(BUILD_DIR)/13_detail_route.odb
 final: $(BUILD_DIR)/final.gds $(BUILD_DIR)/eco.gds $(REPORTS)/final_func_summary.rpt $(REPORTS)/final_shift_summary.rpt
 
 # SIGN-OFF
-# The whole sign-off run, then the project's own checks of what the command does not measure.
+# The whole sign-off run, then the project's own checks of what the command does not measure. The own checks
+# run whatever the verdict, and the target fails if either does.
 signoff: final
-	signoff run signoff/twister.toml
-	$(MAKE) own-checks
+	@status=0; \
+	signoff run signoff/twister.toml || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 # OWN CHECKS
 # Each check reads the layout as it stands and fails when an input is missing, so none of them starts a layout stage.
