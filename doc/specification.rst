@@ -617,12 +617,19 @@ held at 1 passes no clock edge through the gate, so the registers behind every
 gate would go untimed in shift and get no hold repair. Shift hold matters here
 because placement-stitched chain hops are the shortest paths in the block.
 
-The clock enters at the north edge over the centre. A trunk on M6 and M7 runs
-along mid-height, where the bank macros' clock pins meet, with taps about every
-60 um. Insertion delay is at most 350 ps and skew at most 80 ps at SS, over
-flops and SRAM clock pins alike, because the array balances the row's clock
-spine once for every copy. The trunk reaches about 292 um from the centre to
-either end of the core. No clock tree has been built yet.
+The clock enters at the north edge over the centre. Insertion delay is at most
+350 ps and skew at most 80 ps at SS, over flops and SRAM clock pins alike,
+because the array balances the row's clock spine once for every copy. The plan
+was a trunk along mid-height, where the bank macros' clock pins meet, with taps
+about every 60 um. Built as a binary trunk it gave 335 to 384 ps of insertion
+before routing, over the limit, so the flow places only a root buffer at the
+centre of mid-height and lets the tree builder lay out everything below it
+with strong buffers, copying clock gates where that shortens a branch. The
+SRAM clock pins stay on the register net, where the builder balances them with
+the registers beside them. Run record *Clock tree* gives the trials. On
+``route-7`` the routed tree reads 290 to 348 ps at SS with 58 ps of skew, only
+2 ps under the insertion limit, so it is the first figure to watch when the
+layout changes.
 
 Port delays count from the mean clock arrival at the registers. Inputs have
 470 ps (rst_n 380 ps) and outputs 425 ps. A path from an input pin to an output
@@ -719,8 +726,9 @@ the netlist until then.
 The macros have a 50 ps hold time (55 ps with the derate). The posterior
 macros have ``8 x 264 = 2,112`` data, address and control inputs and the check
 store ``2 x 138 = 276``, and the plan allowed about three hold buffers for
-each of the 2,388 inputs, about 7,000 in all. No clock tree or hold repair has
-run yet, so the real count is still open.
+each of the 2,388 inputs, about 7,000 in all. The routed design of
+``route-7`` has 9,301 hold buffers, most of them added on the global routes
+(run record *First routed pass*).
 
 Strip
 -----
@@ -966,9 +974,8 @@ Timing rests on estimated wires and ideal clocks. The SRAMs have typical
 timing views only, and every figure that rests on them stays an estimate after
 sign-off as well.
 
-These have not been run yet, and their figures here are still the plan's
-estimates: the clock tree, routing, extraction and hold repair (so no
-hold-buffer count, insertion delay, skew or DRC count), the static IR drop,
-the bench at 32 lanes, the scan shift simulation and the four-state reset
-simulation. The ``place-3`` figures rest on a working copy of the RTL taken
-while the port units were still landing, and need a rerun on the landed RTL.
+The clock tree, routing, hold repair, the sign-off checks and the project's own
+checks have run since, and their figures stand in the run records *First
+routed pass* and *Own checks* and in the README's table of targets. The
+``place-3`` figures rest on a working copy of the RTL taken while the port
+units were still landing.
