@@ -107,3 +107,28 @@ Not run
 The netlist's reset check was run on one case (``single``) and one seed. The scan shift covers the shift
 alone, with no capture cycle, since the sign-off command times capture in the functional mode. No check was
 run at LANES = 32.
+
+Figures on route-7
+------------------
+
+We ran ``make own-checks`` once more on the ECO round's DEF and netlist of ``route-7``, after the stitch ended
+each chain on a register that reset clears and the grid's via stacks were cut to two rows.
+
+================  =================================================  ===============  =======
+Check             Figure                                             Limit            Result
+================  =================================================  ===============  =======
+scan shift        8 of 8 chains, 28,820 flops, longest 3,603         every chain      pass
+reset, RTL        0 unknown control cycles                           none             pass
+reset, netlist    7,756 of 12,007 cycles with ``scan_out`` unknown,  none             fail
+                  every other output known
+clock insertion   337.3 ps (280.8 ps earliest) over 28,830 sinks     350 ps           pass
+clock skew        56.4 ps                                            80 ps            pass
+utilization       49.00%                                             46 to 50%        pass
+core aspect       4.981 (die 4.839)                                  4.5 to 5.5       pass
+SLVT share        3.46% of 109,564 cells                             28%              pass
+================  =================================================  ===============  =======
+
+The netlist's reset check still fails on ``scan_out`` alone. The chain ends now take a reset, yet some of
+them become unknown again after it, and we have not yet traced which data they load. The interface's control
+outputs are known in every cycle. The check counts ``scan_out`` as a control output, and we keep it so: the
+miss stands in the open items until the chain ends are traced and mended.
