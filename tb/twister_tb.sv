@@ -151,7 +151,7 @@ module twister_tb;
     .out_last(out_last)
   );
 
-  // HELPERS
+  // FUNCTIONS
   function automatic logic [31:0] next_random(input logic [31:0] state);
     logic [31:0] value;
     value = state;
