@@ -1,10 +1,14 @@
 include = "signoff/twister.limits.toml"
 design = "design.json"
 
+[vars]
+# The layout folder judged; a copy of an earlier layout can be judged with -D layout=FOLDER while the flow works on.
+layout = "build/twister"
+
 [files]
-synth = "build/twister/synth/twister.v"
-def = "build/twister/eco.def"
-gds = "build/twister/eco.gds"
+synth = "$layout/synth/twister.v"
+def = "$layout/eco.def"
+gds = "$layout/eco.gds"
 
 [[mode]]
 name = "func"
