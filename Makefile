@@ -53,7 +53,7 @@ run_layout = @mkdir -p $(LOGS); echo "== $(1) $(2)"; start=$$(date +%s); \
 	echo "$(1)$(2) $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
 
 physical_settings = PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS MACRO_LIBS
-floorplan_settings = $(physical_settings) CORE_UTILIZATION CORE_ASPECT CELL_GROWTH CORE_MARGIN MIN_STRIP TAP_CELL TAP_DISTANCE
+floorplan_settings = $(physical_settings) CORE_UTILIZATION CORE_ASPECT CELL_GROWTH CORE_WIDTH CORE_HEIGHT CORE_MARGIN MIN_STRIP TAP_CELL TAP_DISTANCE
 macros_settings = BANK_CHANNEL STORE_GAP MACRO_ROW_HALO MACRO_STACK_GAP
 pins_settings = PIN_LAYER
 power_settings = $(sort $(filter GRID_%,$(.VARIABLES)))

@@ -41,6 +41,11 @@ export CORE_ASPECT = 5.0
 # Repair, clock tree and hold buffers add about this share of the scan netlist's cell area by routing, so the core is sized for it up front.
 export CELL_GROWTH = 8
 
+# The core fixed at RTL freeze, from route-7's routed area at 48%: 438 rows and 1,367 steps of 0.432 um. The
+# floorplan takes it as it stands and reports the utilization that the estimate above gives it.
+export CORE_WIDTH = 590.544
+export CORE_HEIGHT = 118.260
+
 # Margin between core and die: 8 rows and 45 M4 pitches, so the south-flush macros' pins land on M4 tracks.
 export CORE_MARGIN = 2.16
 

@@ -62,6 +62,22 @@ if {$rows < $least_rows} {
 set core_height [expr {$rows * $row_height}]
 set width_step 0.432
 set core_width [expr {ceil($core_area / $core_height / $width_step) * $width_step}]
+puts [format "FLOORPLAN estimate asks for core %.3f x %.3f um" $core_width $core_height]
+
+# FIXED OUTLINE
+# The outline was fixed at RTL freeze. It must still sit on whole rows and width steps.
+if {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne ""} {
+  set core_width $::env(CORE_WIDTH)
+  set core_height $::env(CORE_HEIGHT)
+  set rows [expr {int(round($core_height / $row_height))}]
+  set steps [expr {int(round($core_width / $width_step))}]
+  if {abs($rows * $row_height - $core_height) > 1e-6 || abs($steps * $width_step - $core_width) > 1e-6} {
+    error "fixed core $core_width x $core_height is not on the row height and the $width_step um step"
+  }
+  if {$rows < $least_rows} {
+    error "fixed core of $rows rows is below the $least_rows that the bank stacks and the strip need"
+  }
+}
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
