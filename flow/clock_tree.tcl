@@ -41,6 +41,30 @@ clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) \
   -buf_list $::env(CLOCK_TREE_BUFFERS) \
   {*}$::env(CLOCK_TREE_TOOL_OPTIONS)
 
+# SINGLE ROOT
+# The tree builder also buffers the short net from the pin to the root, which put a second BUFx24 in series with
+# the root and 28 ps on every sink in route-7. That buffer is taken out again, and the pin drives the root.
+foreach pin [$clock_net getITerms] {
+  set inst [$pin getInst]
+  if {$inst eq "NULL" || [$inst getName] eq [$root getName] || ![[$inst getMaster] isCore]} {
+    continue
+  }
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    error "clock pin net drives [$inst getName], which is no buffer"
+  }
+  set extra_net [[$inst findITerm Y] getNet]
+  set loads [$extra_net getITerms]
+  foreach load $loads {
+    if {[$load getInst] ne $inst} {
+      $load disconnect
+      $load connect $clock_net
+    }
+  }
+  puts "CLOCK removed [$inst getName] between the pin and [llength $loads] loads"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $extra_net
+}
+
 # LEGALIZE
 detailed_placement
 check_placement

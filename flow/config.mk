@@ -116,10 +116,12 @@ export PLACE_DENSITY = 0.72
 # The platform prices clock wires far above what M5 and the layers over it give, which overstates the tree's delay.
 export CLOCK_WIRE_LAYER = M5
 
-# The root and the tree take only the kit's strongest LVT buffers. With the weaker ones the tree builder put
-# BUFx4 and BUFx8 on long wires, which the global routes then found up to 80 ps slower than it had reckoned.
-export CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_L
-export CLOCK_TREE_BUFFERS = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+# The root and the tree take only the kit's strongest buffers. With the weaker ones the tree builder put BUFx4
+# and BUFx8 on long wires, which the global routes then found up to 80 ps slower than it had reckoned. In LVT
+# the tree came to 348 ps of insertion in route-7, 2 ps inside the specification's 350, with seven buffers
+# from the root to a gated register. SLVT buffers cut each stage's delay, for a few hundred SLVT cells.
+export CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
+export CLOCK_TREE_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 
 # Skew left to the tree builder, which keeps 30 ps of the specification's 80 for routing and the corners.
 export CLOCK_MAX_SKEW = 50
@@ -160,4 +162,4 @@ export GDS_ALLOW_EMPTY = fakeram.*
 # The specification bounds the clock slew at the typical corner at 60 ps; the round holds the slow corner's,
 # which is never less, to the same number.
 export ECO_CLOCK_SLEW = 60
-export ECO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export ECO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
