@@ -3,6 +3,30 @@ open_stage 8_scan_stitch
 read_constraints
 set block [ord::get_db_block]
 
+# LANE FIELDS
+# Every lane group belongs to one field, groups 0 to 4 west of the die's centre line and 5 to 8 east of it. The
+# global placer takes regions as exclusive only, and fields as regions leave the centre logic no room (GPL-0301),
+# so a group's cells that it put across the line are moved back 2 um inside their field here, before legalizing.
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set inset [to_dbu 2.0]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_datapath\.group\[(\d)\]\.} [string map {\\ ""} [$inst getName]] -> group]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lassign [$inst getLocation] x y
+  if {$group < 5 && [$box xMax] > $centre_x} {
+    $inst setLocation [expr {$centre_x - $inset - [$box dx]}] $y
+    incr moved
+  } elseif {$group >= 5 && [$box xMin] < $centre_x} {
+    $inst setLocation [expr {$centre_x + $inset}] $y
+    incr moved
+  }
+}
+puts "LANE FIELDS moved $moved cells back into their field"
+
 # PORT BUFFERS
 # Every switching port gets its own buffer; this waits for the stitch, which gives the scan outputs their drivers.
 buffer_ports

@@ -22,6 +22,10 @@ set aspect [expr {double([$die dx]) / [$die dy]}]
 verdict aspect [expr {$aspect >= 4.5 && $aspect <= 5.5}] [format "die %.3f x %.3f um, aspect %.2f" [um [$die dx]] [um [$die dy]] $aspect]
 verdict aspect_setting [expr {$::env(CORE_ASPECT) >= 4.5 && $::env(CORE_ASPECT) <= 5.5}] "setting $::env(CORE_ASPECT)"
 
+# The core is the one fixed at RTL freeze.
+set fixed [expr {abs([um [$core dx]] - $::env(CORE_WIDTH)) < 0.001 && abs([um [$core dy]] - $::env(CORE_HEIGHT)) < 0.001}]
+verdict fixed_outline $fixed [format "core %.3f x %.3f um, fixed %s x %s" [um [$core dx]] [um [$core dy]] $::env(CORE_WIDTH) $::env(CORE_HEIGHT)]
+
 # UTILIZATION
 # Cells, taps and macros over the core.
 set used 0.0
@@ -226,6 +230,30 @@ set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$len
 verdict scan_chains [expr {[llength $lengths] == 8 && [llength $chain_faults] == 0}] [expr {[llength $chain_faults] ? $chain_faults : "lengths $lengths"}]
 verdict scan_coverage [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops in chains"
 verdict scan_balance [expr {$spread <= 1 + [tcl::mathfunc::max {*}$lengths] / 100}] "lengths differ by $spread"
+
+# LANE GROUPS
+# Each lane group's flops lie on its own field's side of the die's centre line, groups 0 to 4 west and 5 to 8
+# east, so that no control copy spans the centre.
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+for {set group 0} {$group < 9} {incr group} {
+  set xs {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[string match "u_datapath.group\\\[$group\\\].*" $name] && [string match SDFH* [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+  if {![llength $xs]} {
+    verdict lane_group 0 "group $group has no flops"
+    continue
+  }
+  set west [tcl::mathfunc::min {*}$xs]
+  set east [tcl::mathfunc::max {*}$xs]
+  set inside [expr {$group < 5 ? $east < $centre_x : $west > $centre_x}]
+  verdict lane_group $inside [format "group %d: %d flops from %.1f to %.1f um, %.1f um wide, centre %.1f" \
+    $group [llength $xs] [um $west] [um $east] [um [expr {$east - $west}]] [um $centre_x]]
+}
 
 # LAYERS
 # Signals stay on M1 to M7, and the supplies have their block pins on M8 and M9 only.
