@@ -16,14 +16,60 @@ if {$flop_count < $chain_count} {
   error "only $flop_count scan flops for $chain_count chains"
 }
 
+# CHAIN ENDS
+# The last flop of a chain drives its scan output in operation too, so its value must be known in every cycle after
+# reset, or the port is unknown. A reset alone does not ensure it, since the input skid's data registers are cleared
+# by reset and then load in_data whether or not a beat is offered. The chains end on the scheduler's write-back valid
+# line instead. Reset clears it, it only shifts the read valid along, and it lies beside the scan ports.
+# Synthesis names a register with a synchronous reset $_SDFF_ or $_SDFFE_. One whose reset waits for its enable
+# ($_SDFFCE_) does not count, so a line that synthesis changed stops the stage.
+set end_pattern {u_scheduler.delay_valid*}
+set ends {}
+set rest {}
+foreach flop $flops {
+  set name [[lindex $flop 0] getName]
+  if {![string match $end_pattern $name]} {
+    lappend rest $flop
+  } elseif {[string match {*$_SDFF_*} $name] || [string match {*$_SDFFE_*} $name]} {
+    lappend ends $flop
+  } else {
+    error "chain end $name has no synchronous reset"
+  }
+}
+if {[llength $ends] < $chain_count} {
+  error "only [llength $ends] flops match $end_pattern for $chain_count chain ends"
+}
+
+# Nearest end per port
+set die_top [[$block getDieArea] yMax]
+set chain_ends {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set port [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+  set port_x [expr {([$port xMin] + [$port xMax]) / 2}]
+  set best {}
+  set best_distance {}
+  foreach flop $ends {
+    lassign $flop inst x y
+    set distance [expr {abs($x - $port_x) + ($die_top - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  lappend chain_ends $best
+  set ends [lsearch -all -inline -not -exact $ends $best]
+}
+
+# The line's flops that end no chain are stitched with the rest.
+set rest [concat $rest $ends]
+
 # CHAIN ORDER
-# Each chain takes an equal share of the flops from west to east and snakes through its band in stripes.
-# It ends in the stripe nearest the north edge, at the end nearer its scan output, so that the functional path
-# from its last flop to the port stays short; the long wire goes to the first flop, which only shift times.
+# The other flops are shared out equally from west to east, and each chain snakes through its band in stripes.
+# The band ends at the side nearer the chain's last flop, so the hop to it stays short.
 # The sort is stable, so sorting along the stripe first and by stripe second gives the snake.
 set stripe [to_dbu $::env(SCAN_STRIPE)]
-set by_x [lsort -integer -index 1 $flops]
-set die_top [[$block getDieArea] yMax]
+set by_x [lsort -integer -index 1 $rest]
+set rest_count [llength $by_x]
 
 proc snake {members stripe turn} {
   set keyed {}
@@ -38,39 +84,22 @@ proc snake {members stripe turn} {
 
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set first [expr {$chain * $flop_count / $chain_count}]
-  set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
+  set first [expr {$chain * $rest_count / $chain_count}]
+  set last [expr {($chain + 1) * $rest_count / $chain_count - 1}]
   set members [lrange $by_x $first $last]
-  set port [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
-  set port_x [expr {([$port xMin] + [$port xMax]) / 2}]
+  lassign [lindex $chain_ends $chain] end_inst end_x end_y
   set best {}
   set best_distance {}
   foreach turn {0 1} {
     set ordered [snake $members $stripe $turn]
     lassign [lindex $ordered end] inst row along x y
-    set distance [expr {abs($x - $port_x) + ($die_top - $y)}]
+    set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
     if {$best_distance eq "" || $distance < $best_distance} {
       set best $ordered
       set best_distance $distance
     }
   }
-  set order [lmap flop $best {lindex $flop 0}]
-
-  # The last flop drives its scan output in operation too, so it must be one that reset clears, or the port
-  # stays unknown after reset. The reset flop nearest the end of the order takes the last place. Synthesis
-  # names a register with a synchronous reset $_SDFF_ or $_SDFFE_; one whose reset waits for its enable
-  # ($_SDFFCE_) does not count.
-  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-    set name [[lindex $order $index] getName]
-    if {[string match {*$_SDFF_*} $name] || [string match {*$_SDFFE_*} $name]} {
-      break
-    }
-  }
-  if {$index < 0} {
-    error "chain $chain has no flop that reset clears"
-  }
-  set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
-  lappend chains $order
+  lappend chains [concat [lmap flop $best {lindex $flop 0}] [list $end_inst]]
 }
 
 # OUTPUT NETS
@@ -126,8 +155,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   foreach inst $members {
     puts $record "  [$inst getName]"
   }
-  puts "SCAN chain $chain of [llength $members] flops"
+  puts "SCAN chain $chain of [llength $members] flops, ending on [[lindex $members end] getName]"
 }
 close $record
 
 save_stage 8_scan_stitch
+
+# The stitched netlist lets the scan and reset checks judge a stitch before the layout goes on.
+write_verilog -remove_cells $::env(TAP_CELL) $build/stitched.v
