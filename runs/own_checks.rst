@@ -132,3 +132,74 @@ The netlist's reset check still fails on ``scan_out`` alone. The chain ends now 
 them become unknown again after it, and we have not yet traced which data they load. The interface's control
 outputs are known in every cycle. The check counts ``scan_out`` as a control output, and we keep it so: the
 miss stands in the open items until the chain ends are traced and mended.
+
+Chain ends after route-7
+------------------------
+
+We traced each chain of the ``route-7`` netlist from its last flop back through its data input, in the
+netlist's reset check on the ``single`` case. Six chain ends stayed known in every cycle. Chains 4 and 5
+ended on the input skid's data registers. Reset clears them, but they then load ``in_data`` in every cycle
+in which the skid entry is empty, whether or not a beat is offered. The bench leaves ``in_data`` unknown
+whenever no beat is offered, so both ports went unknown in the first such cycle. The check's line was
+``FAIL reset_xcheck: 7756 cycles with an unknown control output (scan_out)``.
+
+=====  ==================================================  ==========================================  ==============
+Chain  Last flop on route-7                                What it loads after reset                   First unknown
+=====  ==================================================  ==========================================  ==============
+0      ``u_scheduler.chain[5].u_chain.next_position[10]``  chain 5's next position count               never
+1      ``u_scheduler.chain[1].u_chain.next_position[13]``  chain 1's next position count               never
+2      ``u_scheduler.retire_push``                         the retire queue's push                     never
+3      ``u_ingress.framing_code[7]``                       the framed packet's error code              never
+4      ``u_ingress.u_skid.skid_data[4]``                   ``in_data[4]`` while the skid is empty      cycle 4,256
+5      ``u_ingress.u_skid.skid_data[36]``                  ``in_data[36]`` while the skid is empty     cycle 4,256
+6      ``u_datapath.u_check_store.half_store[1]``          a record write count of the check store     never
+       ``.write_count[0]``
+7      ``u_bank_2.read_word[258]``                         bank 2's SRAM read word, zero when no read  never
+=====  ==================================================  ==========================================  ==============
+
+On the other eight cases the same two chains failed in seven (``workload`` offers a beat in every cycle of
+its 12,000) and the other six stayed known. A register that reset clears is therefore not enough. Its
+next state must read only values that are known after reset, which the skid's data and the bank's read word
+do not guarantee.
+
+To choose the ends we logged which registers stay known. In the RTL run of ``single``, with a monitor on
+every register bit added to a copy of the bench, 3,616 of the 28,820 bits were known in every cycle after
+reset. On the ``route-7`` netlist we then watched 1,415 reset registers over six of the cases, those of the
+ingress and egress and of the scheduler's chain states, free list, slot counters and valid lines. All stayed
+known except ``u_egress.capture_pair`` and the input skid's data and output registers.
+
+The stitch now ends every chain on the scheduler's write-back valid line (``u_scheduler.delay_valid``), a
+register that reset clears and that only shifts the read valid along. Each chain takes the flop of the line
+nearest its own port, and the other flops are shared out by location as before, so the chains keep 3,602
+and 3,603 flops. The stitch stops if the line loses its synchronous reset or has fewer flops than chains,
+and it now writes the stitched netlist for these checks.
+
+We ran the new stitch on the global placement of ``route-7`` and wrote its netlist. For comparison we ran
+the old stitch on the same placement, which gave exactly the chains of ``route-7``, and took both through
+detailed placement. Distances are taken between cell centres at global placement. The last three rows
+below are timed after detailed placement, on wires estimated from the placement with ideal clocks, at SS
+for setup and FF for hold.
+
+=====================================  ==========================================  ===============================
+Figure                                 ``route-7`` netlist, old stitch             stitched netlist, new stitch
+=====================================  ==========================================  ===============================
+reset, netlist, ``single``             7,756 of 12,007 cycles, ``scan_out[4]``     0, pass (also seeds 2 and 3,
+                                       and ``[5]`` from cycle 4,256, fail          and the placed netlist)
+reset, netlist, eight other cases      7 fail, ``workload`` passes                 8 pass
+scan shift                             8 of 8 chains                               8 of 8 chains, 28,820 flops
+                                                                                   (also the placed netlist)
+chain lengths                          3,602 and 3,603                             3,602 and 3,603
+last flop to its port, longest         271.8 um (chain 7)                          50.8 um (chain 7)
+scan hops, total length                56,548 um                                   56,888 um
+setup to ``scan_out`` in func, worst   +96.7 ps                                    +254.0 ps
+hold into the last flops' scan input   +24.3 ps                                    +40.9 ps
+setup in func, worst                   +49.5 ps (scheduler)                        +47.6 ps (lanes)
+=====================================  ==========================================  ===============================
+
+The stitch touches only scan inputs and the scan outputs' drivers. The 1.9 ps lower setup figure after
+placement is in lane paths that the stitch does not reach, where the placement repair settled differently
+on the changed netlist. The floorplan check passes on the new placement. The ``route-7`` netlist also serves
+as the netlist reset check's bad input, on which it was seen to fail with the line above.
+
+We have not yet run the checks on the routed netlist of the next layout. It must show ``scan_out`` known
+before the miss leaves the open items, and its timing must confirm the placement figures above.
