@@ -60,7 +60,7 @@ power_settings = $(sort $(filter GRID_%,$(.VARIABLES)))
 taps_settings = TAP_CELL TAP_DISTANCE MACRO_ROW_HALO
 scan_swap_settings =
 global_place_settings = PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS FLOW_SDC
-scan_stitch_settings = SCAN_CHAINS SCAN_STRIPE
+scan_stitch_settings = SCAN_CHAINS SCAN_STRIPE TAP_CELL
 detail_place_settings = SIGNAL_LAYERS CLOCK_LAYERS FLOW_SDC TAP_CELL
 constraints = constraints/flow.sdc constraints/func.sdc
 
