@@ -84,11 +84,44 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# HOLD BUFFERS
+# Every round of hold repair names its buffers hold*, so the count covers the tree, global route and ECO rounds.
+set hold_count 0
+set hold_ends [dict create scan_input 0 sram 0 data 0]
+foreach inst [$block getInsts] {
+  if {![string match hold* [$inst getName]]} {
+    continue
+  }
+  incr hold_count
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set load_inst [$load getInst]
+      if {[$load getIoType] ne "INPUT" || [string match hold* [$load_inst getName]]} {
+        continue
+      }
+      if {[[$load_inst getMaster] isBlock]} {
+        dict incr hold_ends sram
+      } elseif {[[$load getMTerm] getName] eq "SI"} {
+        dict incr hold_ends scan_input
+      } else {
+        dict incr hold_ends data
+      }
+    }
+  }
+}
+
 set summary [open $reports/final_summary.txt w]
 puts $summary [format "core_area_um2 %.1f" $core_area]
 puts $summary [format "cell_area_um2 %.1f" $cell_area]
 puts $summary [format "placed_cells %d" $cell_count]
 puts $summary [format "slvt_pct %.1f" [expr {100.0 * $slvt_count / $cell_count}]]
+puts $summary "hold_buffers $hold_count"
+dict for {kind count} $hold_ends {
+  puts $summary "hold_chain_ends_$kind $count"
+}
 puts $summary [format "utilization_pct %.2f" [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
 close $summary
 puts [exec cat $reports/final_summary.txt]
