@@ -1,12 +1,13 @@
 // Self-checking testbench of the decoder against the reference model's vectors.
-module twister_tb;
+module twister_tb #(
+  parameter int INPUT_DEPTH = 32768,     // input beats of one phase
+  parameter int CHAIN_DEPTH = 16384      // expected beats of one chain and phase
+);
   timeunit 1ns;
   timeprecision 1ps;
 
   // SIZES
   localparam int CHAINS = 6;
-  localparam int INPUT_DEPTH = 32768;
-  localparam int CHAIN_DEPTH = 16384;
   localparam int ERROR_DEPTH = 4096;
   localparam int PACKET_LOG_DEPTH = 4096;
   localparam logic [63:0] INPUT_END = 64'hffff_ffff_ffff_ffff;
@@ -44,6 +45,7 @@ module twister_tb;
 
   // RUN SETTINGS
   string test_name;
+  string case_folder;
   string failure_reason;
   bit passed;
   real period_ns;
@@ -199,7 +201,7 @@ module twister_tb;
     if (two_phases) begin
       suffix = (phase == 0) ? "_a" : "_b";
     end
-    return {"tests/cases/", test_name, "/", base, suffix, ".hex"};
+    return {case_folder, "/", test_name, "/", base, suffix, ".hex"};
   endfunction
 
   // Files are filled with zeros first, so that a missing or cut file shows up as a missing end word.
@@ -269,6 +271,9 @@ module twister_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "single";
+    end
+    if (!$value$plusargs("cases=%s", case_folder)) begin
+      case_folder = "tests/cases";
     end
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 0.941;
