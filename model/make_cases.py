@@ -1,4 +1,5 @@
 import os
+import shutil
 import sys
 
 from twister_model import (
@@ -220,6 +221,133 @@ def short():
     return beats
 
 
+def block_steps(blocks, early=()):
+    # One chain's blocks back to back. A block's configuration comes between
+    # the end of the block before it and its own first position, or halfway
+    # through the block before it when the block's number is in early.
+    steps = []
+    for n, block in enumerate(blocks):
+        following = blocks[n + 1] if n + 1 < len(blocks) else None
+        for p in range(len(block.llrs)):
+            step = block.position(p)
+            if p == 0 and n == 0:
+                step = block.config() + step
+            if p == len(block.llrs) // 2 and following is not None and n + 1 in early:
+                step += following.config()
+            if p > 0 or n == 0:
+                steps.append(step)
+            else:
+                steps[-1] += step
+        steps.append(block.end())
+        if following is not None and n + 1 not in early:
+            steps[-1] += following.config()
+    return steps
+
+
+def interleave(chain_steps):
+    beats = []
+    for s in range(max(len(steps) for steps in chain_steps)):
+        for steps in chain_steps:
+            if s < len(steps):
+                beats += steps[s]
+    return beats
+
+
+def handover_blocks(rng, chain, counts):
+    blocks = []
+    for n, count in enumerate(counts):
+        block = Block(rng, chain, count, 3.5, offset=n % 3)
+        if blocks and block.configuration.shifts == blocks[-1].configuration.shifts:
+            raise ValueError("two blocks in a row share their shifts")
+        blocks.append(block)
+    return blocks
+
+
+HANDOVER_COUNTS = (10, 9, 1, 2, 3, 10)
+
+
+def handover():
+    rng = new_rng(1011)
+    blocks = handover_blocks(rng, 0, HANDOVER_COUNTS)
+    return interleave([block_steps(blocks, early={1})])
+
+
+def handover_busy():
+    rng = new_rng(1012)
+    handed = handover_blocks(rng, 0, HANDOVER_COUNTS)
+    second = handover_blocks(rng, 3, (9, 10))
+    long_blocks = [[Block(rng, chain, 30, 3.5)] for chain in (1, 5)]
+    chain_steps = [block_steps(handed, early={1}), block_steps(second)]
+    chain_steps += [block_steps(blocks) for blocks in long_blocks]
+    return interleave(chain_steps)
+
+
+# Every chain starts, ends and starts again at the same time as the others,
+# so the first two updates of row 0 and the last two of row T meet one, two or
+# three chains in the rotation. T = 0 runs all six updates of row 0 in a row.
+STAGING_COUNTS = (8, 1, 3)
+
+
+def staging(seed, chains):
+    rng = new_rng(seed)
+    beats = []
+    for count in STAGING_COUNTS:
+        blocks = [Block(rng, chain, count, 3.0) for chain in chains]
+        for block in blocks:
+            beats += block.config()
+        beats += round_robin(blocks, 0, count)
+        for block in blocks:
+            beats += block.end()
+    return beats
+
+
+def staging_one():
+    return staging(1013, (4,))
+
+
+def staging_two():
+    return staging(1014, (1, 4))
+
+
+def staging_three():
+    return staging(1015, (0, 2, 5))
+
+
+# LONG RUNS
+# The wrap run takes one chain past 65,536 positions, where the position and
+# row indices wrap, and then starts a short block on the same chain. Its
+# vectors are far too large to commit, so make() writes only its definition
+# into tests/cases and --long writes the vectors into a build folder.
+
+WRAP_BLOCKS = (
+    # chain, positions, offset, seed
+    (2, 65600, 1, 1016),
+    (2, 4, 2, 1017),
+)
+
+
+def wrap():
+    beats = []
+    for chain, count, offset, seed in WRAP_BLOCKS:
+        block = Block(new_rng(seed), chain, count, 3.5, offset=offset)
+        beats += block.config() + round_robin([block], 0, count) + block.end()
+    return beats
+
+
+def write_definition(folder, blocks):
+    with open(os.path.join(folder, "case.txt"), "w") as handle:
+        handle.write("Written by python3 model/make_cases.py, which writes the vectors with --long FOLDER.\n")
+        handle.write("Blocks in the order they are sent, at an Eb/N0 of 3.5 dB:\n")
+        handle.write("chain  positions  offset  seed\n")
+        for chain, count, offset, seed in blocks:
+            handle.write("%-6d %-10d %-7d %d\n" % (chain, count, offset, seed))
+
+
+LONG_RUNS = [
+    ("wrap", wrap, WRAP_BLOCKS),
+]
+
+
 # FILES
 
 def expectations(beats, lanes=64):
@@ -246,6 +374,11 @@ RUNS = [
     ("parity", parity),
     ("quota", quota),
     ("short", short),
+    ("handover", handover),
+    ("handover_busy", handover_busy),
+    ("staging_one", staging_one),
+    ("staging_two", staging_two),
+    ("staging_three", staging_three),
 ]
 
 
@@ -261,13 +394,40 @@ def make(root=CASES):
     beats_a, beats_b = reset()
     summary.append(("reset a", write_phase(folder, beats_a, "_a")))
     summary.append(("reset b", write_phase(folder, beats_b, "_b")))
+
+    for name, build, blocks in LONG_RUNS:
+        folder = os.path.join(root, name)
+        os.makedirs(folder, exist_ok=True)
+        write_definition(folder, blocks)
+    return summary
+
+
+# The files go to a scratch folder first, so an interrupted run leaves no
+# partial set behind.
+def make_long(root):
+    summary = []
+    for name, build, blocks in LONG_RUNS:
+        folder = os.path.join(root, name)
+        scratch = folder + ".partial"
+        shutil.rmtree(scratch, ignore_errors=True)
+        os.makedirs(scratch)
+        summary.append((name, write_phase(scratch, build())))
+        write_definition(scratch, blocks)
+        shutil.rmtree(folder, ignore_errors=True)
+        os.rename(scratch, folder)
     return summary
 
 
 def main():
-    root = sys.argv[1] if len(sys.argv) > 1 else CASES
-    for name, (inputs, outputs, errors) in make(root):
-        print("%-14s %6d input beats %6d chain beats %4d error beats" % (name, inputs, outputs, errors))
+    arguments = sys.argv[1:]
+    if arguments[:1] == ["--long"]:
+        if len(arguments) != 2:
+            sys.exit("usage: make_cases.py [FOLDER] | --long FOLDER")
+        summary = make_long(arguments[1])
+    else:
+        summary = make(arguments[0] if arguments else CASES)
+    for name, (inputs, outputs, errors) in summary:
+        print("%-14s %7d input beats %7d chain beats %4d error beats" % (name, inputs, outputs, errors))
 
 
 if __name__ == "__main__":

@@ -199,6 +199,106 @@ def test_later_block_takes_the_new_configuration():
     assert outputs[2] == alone_first + alone_second
 
 
+# FAULTS THE DIRECTED CASES MUST SEE
+# Each faulty decoder below does what a design would do with one hazard left
+# open. The case must give other outputs than the model, or it could not fail.
+
+class BlockDecoder(Decoder):
+    def reset(self):
+        super().reset()
+        self.configurations = [[] for c in range(CHAINS)]
+        self.lengths = [[] for c in range(CHAINS)]
+
+    def load_position(self, chain, beats):
+        if not self.chains[chain].active:
+            self.configurations[chain].append(self.chains[chain].shadow.copy())
+            self.lengths[chain].append(0)
+        self.lengths[chain][-1] += 1
+        return super().load_position(chain, beats)
+
+    def blocks(self, chain):
+        result = []
+        start = 0
+        for length in self.lengths[chain]:
+            result.append(self.outputs[chain][start:start + 19 * length])
+            start += 19 * length
+        return result
+
+
+class NextConfigurationInFlush(BlockDecoder):
+    # A block's last layer runs with the configuration of the block after it,
+    # as when the configuration is copied before the flush has ended.
+    def __init__(self, following):
+        self.following = following
+        super().__init__()
+
+    def layer(self, chain, row, update):
+        state = self.chains[chain]
+        block = len(self.lengths[chain]) - 1
+        if update == 6 and row == state.last and block + 1 < len(self.following[chain]):
+            own = state.working
+            state.working = self.following[chain][block + 1]
+            super().layer(chain, row, update)
+            state.working = own
+        else:
+            super().layer(chain, row, update)
+
+
+class StaleRepeatedRow(BlockDecoder):
+    # A layer that updates the same row as the chain's layer before it reads
+    # the records as they were before that layer wrote them. The store keeps
+    # its contents across blocks, and a slot never written reads as zeros.
+    def reset(self):
+        super().reset()
+        self.memory = {}
+        self.before = {}
+        self.previous_row = [None] * CHAINS
+
+    def layer(self, chain, row, update):
+        state = self.chains[chain]
+        slot = (chain, row % 6)
+        unwritten = [(0, 0, 0, 0)] * 64
+        if update > 1 and self.previous_row[chain] == row:
+            state.records[row % 6] = list(self.before.get(slot, unwritten))
+        if update < 6:
+            self.before[slot] = self.memory.get(slot, unwritten)
+        super().layer(chain, row, update)
+        if update < 6:
+            self.memory[slot] = list(state.records[row % 6])
+        self.previous_row[chain] = row
+
+
+def changed_blocks(faulty, correct, chain):
+    return [n for n, (seen, expected) in enumerate(zip(faulty.blocks(chain), correct.blocks(chain)))
+            if seen != expected]
+
+
+@pytest.mark.parametrize("name", ["handover", "handover_busy"])
+def test_handover_cases_see_a_configuration_copied_in_the_flush(name):
+    beats = dict(make_cases.RUNS)[name]()
+    correct = BlockDecoder()
+    correct.run(beats)
+    faulty = NextConfigurationInFlush(correct.configurations)
+    faulty.run(beats)
+    assert correct.lengths[0] == list(make_cases.HANDOVER_COUNTS)
+    assert changed_blocks(faulty, correct, 0) == list(range(len(make_cases.HANDOVER_COUNTS) - 1))
+
+
+@pytest.mark.parametrize("name", ["staging_one", "staging_two", "staging_three"])
+def test_staging_cases_see_a_stale_repeated_row(name):
+    beats = dict(make_cases.RUNS)[name]()
+    correct = BlockDecoder()
+    correct.run(beats)
+    faulty = StaleRepeatedRow()
+    faulty.run(beats)
+    # The first block after reset reads slots never written, whose contents
+    # are unknown, so only the later blocks must show the fault.
+    for chain in range(CHAINS):
+        if correct.lengths[chain]:
+            assert correct.lengths[chain] == list(make_cases.STAGING_COUNTS)
+            assert set(range(1, len(make_cases.STAGING_COUNTS))) <= set(changed_blocks(faulty, correct, chain))
+
+
 def test_malformed_case_holds_every_error_code():
     errors = read_expect(os.path.join(CASES, "malformed", "expect_errors.hex"))
     codes = {(errors[b][0] & 0xff) for b in range(0, len(errors), 2)}
