@@ -246,7 +246,7 @@ pins:
 	python3 flow/make_pins.py flow/pins.csv
 
 # MODEL AND VECTORS
-.PHONY: model-test cases bench bench32 ci-install ci-function
+.PHONY: model-test cases bench bench32 directed wrap ci-install ci-function
 
 model-test:
 	python3 -m pytest -q model
@@ -263,27 +263,65 @@ ci-function:
 	signoff run signoff/twister.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # BENCH
-# Sign-off's bench writes its own model of the kit's clock-gate cell, so the 32-lane build reads the kit's
-# sequential cell models where they lie.
-BENCH32_DIR = build/bench32
-BENCH32_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-BENCH32_TESTS = single parity
+# Sign-off's bench writes its own model of the kit's clock-gate cell, so these builds read the kit's
+# sequential cell models where they lie. build_bench compiles the bench into a folder ($(1)) with extra
+# options ($(2)). run_bench runs its tests ($(2)) with plusargs ($(3)) and fails unless each ends in BENCH PASS.
+BENCH_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-bench32:
-	@mkdir -p $(BENCH32_DIR)
-	@echo "== bench at 32 lanes"
-	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
-	  +define+TWISTER_BENCH_LANES=32 --top-module twister_tb --Mdir $(BENCH32_DIR)/obj -o bench \
-	  $(BENCH32_CELLS) $(wildcard tb/models/*.sv) $(RTL_FILES) tb/twister_tb.sv \
-	  > $(BENCH32_DIR)/compile.log 2>&1 || { tail -20 $(BENCH32_DIR)/compile.log; exit 1; }
+define build_bench
+	@mkdir -p $(1)
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 $(2) \
+	  --top-module twister_tb --Mdir $(1)/obj -o bench \
+	  $(BENCH_CELLS) $(wildcard tb/models/*.sv) $(RTL_FILES) tb/twister_tb.sv \
+	  > $(1)/compile.log 2>&1 || { tail -20 $(1)/compile.log; exit 1; }
+endef
+
+define run_bench
 	@failed=0; \
-	for test in $(BENCH32_TESTS); do \
-	  $(BENCH32_DIR)/obj/bench +verilator+quiet +test=$$test +period_ns=0.941 > $(BENCH32_DIR)/$$test.log 2>&1; \
-	  last=$$(tail -n 1 $(BENCH32_DIR)/$$test.log); \
+	for test in $(2); do \
+	  $(1)/obj/bench +verilator+quiet +test=$$test $(3) > $(1)/$$test.log 2>&1; \
+	  last=$$(tail -n 1 $(1)/$$test.log); \
 	  echo "$$test: $$last"; \
 	  [ "$$last" = "BENCH PASS" ] || failed=1; \
 	done; \
 	exit $$failed
+endef
+
+BENCH32_DIR = build/bench32
+BENCH32_TESTS = single parity
+
+bench32:
+	@echo "== bench at 32 lanes"
+	$(call build_bench,$(BENCH32_DIR),+define+TWISTER_BENCH_LANES=32)
+	$(call run_bench,$(BENCH32_DIR),$(BENCH32_TESTS),+period_ns=0.941)
+
+# DIRECTED RUNS
+# Cases that sign-off's bench has no room for: a block handed over to the next one on the same chain with
+# new shifts, and a row updated twice in a row with one, two and three chains active.
+DIRECTED_DIR = build/directed
+DIRECTED_TESTS = handover handover_busy staging_one staging_two staging_three
+
+directed:
+	@echo "== directed runs"
+	$(call build_bench,$(DIRECTED_DIR),)
+	$(call run_bench,$(DIRECTED_DIR),$(DIRECTED_TESTS),)
+
+# INDEX WRAP
+# One chain past 65,536 positions. Its vectors are too large to commit, so the model writes them here, and
+# the bench gets memories deep enough for them. The run is not part of continuous integration.
+WRAP_DIR = build/wrap
+WRAP_DEPTHS = -GINPUT_DEPTH=2700000 -GCHAIN_DEPTH=1300000
+
+$(WRAP_DIR)/cases/wrap/input.hex: model/make_cases.py model/twister_model.py
+	@echo "== wrap vectors"
+	@mkdir -p $(WRAP_DIR)
+	@python3 model/make_cases.py --long $(WRAP_DIR)/cases > $(WRAP_DIR)/cases.log 2>&1 \
+	  || { tail -20 $(WRAP_DIR)/cases.log; exit 1; }
+
+wrap: $(WRAP_DIR)/cases/wrap/input.hex
+	@echo "== wrap run"
+	$(call build_bench,$(WRAP_DIR),$(WRAP_DEPTHS))
+	$(call run_bench,$(WRAP_DIR),wrap,+cases=$(WRAP_DIR)/cases +max_cycles=25000000)
 
 # PACKAGES
 # Continuous integration starts from a bare machine image: the model tests need pytest.
