@@ -268,6 +268,11 @@ ci-function:
 # options ($(2)). run_bench runs its tests ($(2)) with plusargs ($(3)) and fails unless each ends in BENCH PASS.
 BENCH_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
+# The 32-lane and directed builds also bind a check into the check store that fails a staging read of a
+# slot whose previous update still has record writes to come. Sign-off's bench may not reach inside the
+# design, so its runs go without it.
+BENCH_CHECKS = tb/twister_stage_check.sv
+
 define build_bench
 	@mkdir -p $(1)
 	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 $(2) \
@@ -292,7 +297,7 @@ BENCH32_TESTS = single parity
 
 bench32:
 	@echo "== bench at 32 lanes"
-	$(call build_bench,$(BENCH32_DIR),+define+TWISTER_BENCH_LANES=32)
+	$(call build_bench,$(BENCH32_DIR),+define+TWISTER_BENCH_LANES=32 $(BENCH_CHECKS))
 	$(call run_bench,$(BENCH32_DIR),$(BENCH32_TESTS),+period_ns=0.941)
 
 # DIRECTED RUNS
@@ -303,7 +308,7 @@ DIRECTED_TESTS = handover handover_busy staging_one staging_two staging_three
 
 directed:
 	@echo "== directed runs"
-	$(call build_bench,$(DIRECTED_DIR),)
+	$(call build_bench,$(DIRECTED_DIR),$(BENCH_CHECKS))
 	$(call run_bench,$(DIRECTED_DIR),$(DIRECTED_TESTS),)
 
 # INDEX WRAP
