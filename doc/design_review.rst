@@ -48,10 +48,8 @@ and each fix is now part of *Twister-LDPC specification* and
        63. Each pass is a full 15-read layer with L = 25 under the same guard.
        The halves touch disjoint variables, so the results equal those at 64
        lanes bit for bit.
-     - A ``make bench32`` target, to run the single and parity cases at
-       LANES = 32 against the same vectors as at 64 lanes. It is not written
-       yet, so this finding has no run. The 32-lane RTL has only been
-       synthesized so far.
+     - ``make bench32``, the single and parity cases at LANES = 32 against
+       the same vectors as at 64 lanes. Passing.
    * - R3
      - serious
      - A chain ends, a configuration with a new offset follows, then the next
@@ -61,7 +59,8 @@ and each fix is now part of *Twister-LDPC specification* and
      - Each chain has a shadow configuration, written at any time and copied
        into the working configuration when the next block's first position is
        accepted.
-     - Bench run restart, compared with the model. Passing.
+     - Bench run restart, compared with the model, and the directed runs
+       handover and handover_busy (finding S1). Passing.
    * - R4
      - serious
      - Chain 2 at position 100 receives an LLR packet with in_last on beat 39.
@@ -188,7 +187,8 @@ item                                     state
 =======================================  ==========================================================
 bench runs restart, malformed, short,    passing, with the one-cycle reset runs on short and
 workload, reset, quota and parity        offsets, and on both netlists (gate-level simulation)
-``make bench32``                         passing, single and parity cases at LANES = 32
+``make bench32``                         passing, single and parity cases at LANES = 32, with the
+                                         staging check
 four-state reset simulation              passing on the RTL, run on the routed netlist of
                                          ``route-5`` where six scan outputs were unknown, fixed in
                                          ``route-6`` (run record *Own checks*)
@@ -202,6 +202,11 @@ run record *First routed pass*           written (R1 routed, R9 hold-buffer coun
                                          failure checks*), with no lane-group item, so R10 rests
                                          on the second review's count on ``place-3``
 run record *Scheduling model run*        written (R12)
+``make directed``                        passing, five runs with the staging check, in continuous
+                                         integration (S1, S2)
+``make wrap``                            passing, one run of 17,254,135 cycles (34 minutes), not in
+                                         continuous integration (S3)
+run record *Directed runs*               written (S1 to S3)
 =======================================  ==========================================================
 
 Review of the changes
@@ -289,3 +294,76 @@ inputs, the pin counts and pitch, the outline arithmetic, the clock insertion
 budget, the IR drop estimate, the reset behaviour at the ports for every pulse
 length, and finding R10 on the placed design (each lane group's flops lie in
 one field, at most 153 um wide).
+
+
+Second review of the plan
+=========================
+
+A second review read the plan alone, on the same terms as the first, and
+worked three cases through it. Each of them holds for the plan as written.
+The design as it stands already handles all three, and a directed run now
+covers each (run record *Directed runs*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - serious
+     - Chain 0 ends at T = 9 and still has five flush sweeps to run on
+       positions 3 to 9. The sender follows the end of chain with a
+       configuration of other shifts and the next block's position 0. The
+       plan copies the shadow when that position is accepted, and nothing
+       keeps it from being accepted while the chain is under its page quota,
+       so rows 5 to 9 finish their updates with the new shifts and positions
+       3 to 9 decode wrongly.
+     - The first position of a block is held at the input until the block
+       before it has finished its flush and freed its pages, and the shadow
+       is copied only when it is taken. The design does this (interface,
+       Chains and blocks, and Configuration packet).
+     - Directed runs handover (chain 0 alone, T = 9, 8, 0, 1, 2 and 9, new
+       shifts and offset at every hand-over, one configuration sent halfway
+       through the block before) and handover_busy (the same among three
+       other chains). Passing. A copy that took the shadow while the block
+       before still flushed failed both.
+   * - S2
+     - serious
+     - A chain's first two layers both update row 0 and so use one
+       check-store slot, and its last two both update row T. The plan stages
+       a layer's records before it starts, so with one, two or three chains
+       in the rotation the second update could read the slot before the first
+       has written it, and decode with stale messages.
+     - The record writes come 27 to 33 cycles after the layer's slot 0 and
+       staging reads wait for them. A chain is selected no earlier than 26
+       cycles after its last slot 0, so a repeated row's reads follow its
+       writes. The check store also holds a staging read of a slot with
+       writes pending. A bench check bound into the check store counts each
+       update's record writes at the macro pins, apart from that hold, and
+       fails a staging read of a slot that is still owed one.
+     - Directed runs staging_one, staging_two and staging_three (T = 7, 0
+       and 2, started and ended together), with the bench check. Passing,
+       with the first read one cycle after the last write. A copy selecting
+       four cycles earlier without the hold failed all five directed runs at
+       the bench check, at the first repeated row.
+   * - S3
+     - serious
+     - The plan takes the slot as chain x (row mod 6) and gives no width for
+       the indices. A power-of-two row count wraps at a multiple that is not
+       a multiple of six, so a slot taken from it would jump at the wrap, and
+       a test for known zeros on the count would put live positions before
+       the chain's start.
+     - The indices are 16 bits and wrap, and a block has no maximum length.
+       Each chain keeps the row modulo 6 in a count of its own and the known
+       zeros in counts that stop at 2 and 6. Only the output packets' index
+       fields show the wrap (specification, Window and sweeps, and
+       interface, Chains and blocks).
+     - Run wrap (``make wrap``, not in continuous integration), chain 2 with
+       65,600 positions and then a block of four. Passing, 17,254,135 cycles,
+       every beat equal to the model's across the index fields' wrap from
+       65,535 to 0. Copies taking the slot or the known zeros from the 16-bit
+       row failed it at the wrap.

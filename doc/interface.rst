@@ -127,6 +127,13 @@ configuration to its end. A block therefore always decodes with the last valid
 configuration packet for its chain that precedes its first LLR packet in the
 input stream.
 
+A first LLR packet that arrives while the chain's previous block is still
+flushing is held at the input (see Chains and blocks). The copy is made only
+when the packet is taken, after the previous block has finished, so every
+layer of the previous block, its flush included, keeps the previous working
+configuration. No packet can pass a held one, so the held packet's block takes
+the shadow as it stood when the packet arrived.
+
 End of chain
 ------------
 
@@ -164,6 +171,11 @@ to retire its oldest position and free a page.
 
 Configuration packets are taken in every state. End of chain is accepted only
 in the loading state. Position and row indices start at 0 in every block.
+
+A block has no maximum length. Its indices count on past 65,535, and the
+output packets carry them modulo 65536, so in a long block the index after
+65535 is 0. Decoding is the same on both sides of that wrap, and only the
+index field shows it.
 
 
 Malformed input

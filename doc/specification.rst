@@ -53,7 +53,9 @@ layer. Row r is updated in sweeps r to r + 5, and its update number is
   older rows of sweep t run before position t arrives, in the same order and
   with the same result.
 * After the end-of-chain packet sets T, flush sweeps ``T + 1`` to ``T + 5``
-  run with no new position. The block is then finished.
+  run with no new position. The block is then finished. The chain takes the
+  first position of its next block only after that, so every layer of a block
+  runs with the configuration copied at the block's own first position.
 * Row r's last update (u = 6) is the first layer of sweep r + 5. After it the
   row's status is reported, and then position r - 2 retires, because no later
   layer touches it. When r = T, positions T - 1 and T retire as well. A
@@ -79,6 +81,23 @@ sweep  rows (update number)                 released after its layer
 Rows 0 and 1 are reported although no position retires with them, and the
 last flush sweep releases three positions. The egress therefore reserves room
 for one status and three positions before such a layer starts.
+
+A block may have any number of positions. Each chain counts its positions and
+rows in 16-bit registers that wrap from 65,535 to 0, and no decision depends
+on the full count.
+
+* A layer waits until the loaded count differs from its row. Both wrap
+  together, and a chain holds at most eight positions, so the difference never
+  reaches 65,536.
+* The check-store slot comes from a count of the row modulo 6 of its own.
+* The known zeros come from counts of the block's first rows and sweeps that
+  stop at 2 and 6, so a row of a long block never looks like one near the
+  start.
+* The page table is indexed by the position's three lowest bits and the pair
+  by the row's lowest bit, and 65,536 is a multiple of 8.
+
+Only the indices in the output packets show the wrap. The wrap run takes one
+chain past it and passes (run record *Directed runs*).
 
 
 Number formats and arithmetic
@@ -430,17 +449,30 @@ and the bench measures 97.0% on it (see Throughput).
 
 A staging read of a slot must follow the write of the same row's previous
 update. This happens when a chain's next layer updates the same row, as row 0
-does at the start of every block and every layer does in a block with T = 0.
+does at the start of every block, row T does in the last two flush sweeps,
+and every layer does in a block with T = 0.
 A chain can be selected again no earlier than 26 cycles after its last slot
 0, so its request meets its own record writes, the reads wait for them, and
 stage_done rises at c0 + 43 or later. With the two cycles from the start
 decision to the issue register and the parity of the row, slot 0 of the
-repeated row is issued at c0 + 46 in every case the bench runs. The check
-store also marks a slot pending from the issue of slot 0 of any update but the
-last until its last record write, and holds a staging read of a pending slot.
+repeated row is issued at c0 + 46 at the earliest, which a chain running
+alone meets. The check store also marks a slot pending from the issue of slot
+0 of any update but the last until its last record write, and holds a staging
+read of a pending slot.
 The fixed write cycles already keep those reads back, so this hold is a
 safety net that no run has seen decide anything. The scheduler has no rule of
 its own for this case.
+
+The directed staging runs start and end blocks on one, two and three chains
+together. In them a repeated row's request came 26 to 116 cycles after its
+slot 0. Every request made before the last record write came 26 to 32 cycles
+after slot 0, and its first west read one cycle after that write, so the
+timing leaves no cycle to spare. The bench checks the rule apart from the
+hold. A check bound into the check store counts each update's record writes at
+the macro pins and fails a staging read of a slot that is still owed one. A
+copy of the design that selects a chain four cycles earlier passed those runs
+with the hold, and without it failed each of them at that check (run record
+*Directed runs*).
 
 
 Scheduling
