@@ -2,7 +2,8 @@ Runs
 ====
 
 Each layout run below came from the Makefile, and the record named beside it gives its cause, figures and
-outcome. The scheduling model's figures stand in its own record (Scheduling model run). Setup is timed at SS
+outcome. The scheduling model's figures stand in its own record (Scheduling model run), and the directed bench runs in
+theirs (Directed runs). Setup is timed at SS
 and hold at FF, both with the 5% derates and the specification's uncertainty. Placement runs are timed on
 wires estimated from the placement with ideal clocks, runs that stopped at the global route on its routes
 with the built tree, and routed runs on the router's extraction. Overflow is counted against the whole
