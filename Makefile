@@ -147,10 +147,10 @@ $(BUILD_DIR)/%.gds: $(BUILD_DIR)/%.def $(call hashed,flow/merge_gds.py) $(BUILD_
 # ROUTED REPORTS
 report_final_settings = SIGNAL_LAYERS CLOCK_LAYERS TYPICAL_LIBS
 
-$(REPORTS)/final_func_summary.rpt: $(call stage_inputs,report_final,$(BUILD_DIR)/15_eco.odb flow/clock_report.tcl constraints/func.sdc)
+$(REPORTS)/final_func_summary.rpt: $(call stage_inputs,report_final,$(BUILD_DIR)/15_eco.odb flow/clock_report.tcl flow/density_map.tcl constraints/func.sdc)
 	$(call run_layout,report_final,func)
 
-$(REPORTS)/final_shift_summary.rpt: $(call stage_inputs,report_final,$(BUILD_DIR)/15_eco.odb flow/clock_report.tcl constraints/shift.sdc)
+$(REPORTS)/final_shift_summary.rpt: $(call stage_inputs,report_final,$(BUILD_DIR)/15_eco.odb flow/clock_report.tcl flow/density_map.tcl constraints/shift.sdc)
 	$(call run_layout,report_final,shift)
 
 route: $(BUILD_DIR)/13_detail_route.odb
@@ -212,10 +212,10 @@ own-checks:
 # PLACEMENT REPORTS
 report_place_settings = SIGNAL_LAYERS CLOCK_LAYERS
 
-$(REPORTS)/place_func_setup.rpt: $(call stage_inputs,report_place,$(BUILD_DIR)/9_detail_place.odb constraints/func.sdc)
+$(REPORTS)/place_func_setup.rpt: $(call stage_inputs,report_place,$(BUILD_DIR)/9_detail_place.odb flow/density_map.tcl constraints/func.sdc)
 	$(call run_layout,report_place,func)
 
-$(REPORTS)/place_shift_setup.rpt: $(call stage_inputs,report_place,$(BUILD_DIR)/9_detail_place.odb constraints/shift.sdc)
+$(REPORTS)/place_shift_setup.rpt: $(call stage_inputs,report_place,$(BUILD_DIR)/9_detail_place.odb flow/density_map.tcl constraints/shift.sdc)
 	$(call run_layout,report_place,shift)
 
 reports: $(REPORTS)/place_func_setup.rpt $(REPORTS)/place_shift_setup.rpt

@@ -125,3 +125,7 @@ dict for {kind count} $hold_ends {
 puts $summary [format "utilization_pct %.2f" [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
 close $summary
 puts [exec cat $reports/final_summary.txt]
+
+# DENSITY MAP
+source flow/density_map.tcl
+write_density_map $reports/final_density.txt
