@@ -201,5 +201,25 @@ placement is in lane paths that the stitch does not reach, where the placement r
 on the changed netlist. The floorplan check passes on the new placement. The ``route-7`` netlist also serves
 as the netlist reset check's bad input, on which it was seen to fail with the line above.
 
-We have not yet run the checks on the routed netlist of the next layout. It must show ``scan_out`` known
-before the miss leaves the open items, and its timing must confirm the placement figures above.
+Figures on route-9
+------------------
+
+We ran ``make own-checks`` on a copy of the ECO round's DEF and netlist of ``route-9`` (``CHECK_DEF`` and
+``CHECK_NETLIST`` set to the copy), the first routed layout with the new stitch.
+
+================  =================================================  ===============  =======
+Check             Figure                                             Limit            Result
+================  =================================================  ===============  =======
+scan shift        8 of 8 chains, 28,820 flops, longest 3,603         every chain      pass
+reset, RTL        0 unknown control cycles                           none             pass
+reset, netlist    0 unknown control cycles, ``scan_out`` included    none             pass
+clock insertion   286.4 ps (252.3 ps earliest) over 28,830 sinks     350 ps           pass
+clock skew        34.1 ps                                            80 ps            pass
+utilization       47.96%                                             46 to 50%        pass
+core aspect       4.994 (die 4.853)                                  4.5 to 5.5       pass
+SLVT share        4.21% of 108,860 cells                             28%              pass
+================  =================================================  ===============  =======
+
+The netlist's reset check now passes on the routed netlist, so its miss has left the open items. The clock
+figures come from OpenROAD's own extraction; the router's extraction of the same layout gives 260.9 to
+296.7 ps and 35.8 ps of skew (Second routed pass).
