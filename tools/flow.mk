@@ -19,3 +19,6 @@ export CLOCK_TREE_TOOL_OPTIONS = -max_skew $(CLOCK_MAX_SKEW) -clone_clock_gates
 
 # After the global route, the router's own command evens out the clock tree on the routes' wires.
 export ROUTE_CLOCK_STEP = tools/route_clock.tcl
+
+# Before a corner model is written, the router's timer is set to read gates as sign-off does.
+export VIEW_TIMING_STEP = tools/view_timing.tcl
