@@ -156,10 +156,49 @@ $(REPORTS)/final_shift_summary.rpt: $(call stage_inputs,report_final,$(BUILD_DIR
 route: $(BUILD_DIR)/13_detail_route.odb
 final: $(BUILD_DIR)/final.gds $(BUILD_DIR)/eco.gds $(REPORTS)/final_func_summary.rpt $(REPORTS)/final_shift_summary.rpt
 
+# HAND-OFF VIEWS
+# The array's owner gets the routed block of the ECO round as an abstract, three corner models, the netlist, its
+# parasitics, the constraints of both modes, the GDS and the pin order, all in one folder.
+.PHONY: views
+VIEWS = $(BUILD_DIR)/views
+VIEW_CORNERS = ss tt ff
+views_abstract_settings = PLATFORM_DIR PIN_LAYER
+views_model_settings = SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_LIBS
+
+$(VIEWS)/twister.lef $(VIEWS)/twister.spef $(VIEWS)/twister_pins.csv &: $(call stage_inputs,views_abstract,$(BUILD_DIR)/15_eco.odb)
+	$(call run_layout,views_abstract)
+
+# The models are written from the functional constraints without their driving cells.
+$(BUILD_DIR)/view_inputs/func_model.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	@grep -v '^set_driving_cell' $< > $@
+	@if grep -q 'set_driving_cell' $@; then echo "$@ still sets a driving cell"; rm $@; exit 1; fi
+
+$(VIEWS)/twister_%.lib: $(call stage_inputs,views_model,$(BUILD_DIR)/15_eco.odb $(VIEWS)/twister.spef $(BUILD_DIR)/view_inputs/func_model.sdc $(VIEW_TIMING_STEP))
+	@mkdir -p $(LOGS); echo "== views_model $*"; start=$$(date +%s); \
+	VIEW_CORNER=$* VIEW_SDC=$(BUILD_DIR)/view_inputs/func_model.sdc VIEW_LIB=$@ \
+	  $(LAYOUT) flow/views_model.tcl > $(LOGS)/views_model_$*.log 2>&1 || { tail -40 $(LOGS)/views_model_$*.log; rm -f $@; exit 1; }; \
+	echo "views_model_$* $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
+
+$(VIEWS)/twister.v: $(BUILD_DIR)/eco.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/twister.gds: $(BUILD_DIR)/eco.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/twister_%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+views: $(addprefix $(VIEWS)/,twister.lef twister.gds twister.v twister.spef twister_pins.csv twister_func.sdc twister_shift.sdc) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/twister_$(corner).lib)
+
 # SIGN-OFF
 # The whole sign-off run, then the project's own checks of what the command does not measure. The own checks
 # run whatever the verdict, and the target fails if either does.
-signoff: final
+signoff: final views
 	@status=0; \
 	signoff run signoff/twister.toml || status=1; \
 	$(MAKE) own-checks || status=1; \
