@@ -195,9 +195,18 @@ $(VIEWS)/twister_%.sdc: constraints/%.sdc
 views: $(addprefix $(VIEWS)/,twister.lef twister.gds twister.v twister.spef twister_pins.csv twister_func.sdc twister_shift.sdc) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/twister_$(corner).lib)
 
+# MODEL CHECK
+# Each corner's model against the flat routed block with the same parasitics and constraints, port by port.
+MODEL_CHECK_DIR ?= $(CHECKS_DIR)/model
+MODEL_CHECK_OPTIONS ?=
+
+model-check:
+	python3 scripts/model_check.py --views $(VIEWS) --build $(MODEL_CHECK_DIR) --corners $(VIEW_CORNERS) $(MODEL_CHECK_OPTIONS)
+
 # SIGN-OFF
 # The whole sign-off run, then the project's own checks of what the command does not measure. The own checks
-# run whatever the verdict, and the target fails if either does.
+# run whatever the verdict, and the target fails if either does. The views come first, since the model check
+# reads them.
 signoff: final views
 	@status=0; \
 	signoff run signoff/twister.toml || status=1; \
@@ -206,7 +215,7 @@ signoff: final views
 
 # OWN CHECKS
 # Each check reads the layout as it stands and fails when an input is missing, so none of them starts a layout stage.
-.PHONY: own-checks scan-check xcheck xcheck-netlist clock-check area-check vt-check
+.PHONY: own-checks scan-check xcheck xcheck-netlist clock-check area-check vt-check model-check
 
 include tools/xcheck.mk
 
@@ -216,7 +225,7 @@ CHECK_NETLIST ?= $(BUILD_DIR)/eco.v
 CHECK_SPEF ?=
 XCHECK_BENCH ?= tb/twister_xcheck_tb.sv
 CHECK_TOOL = openroad -no_splash -exit -threads 4
-OWN_CHECKS = scan-check xcheck xcheck-netlist clock-check area-check vt-check
+OWN_CHECKS = scan-check xcheck xcheck-netlist clock-check area-check vt-check model-check
 
 scan-check:
 	python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --build $(CHECKS_DIR)/scan --threads 4
