@@ -70,8 +70,72 @@ Power
 Hand-off views
 ==============
 
-The GDS, the netlist, the DEF and the SDC of each mode come from the flow
-(``make``, then the final and ECO stages). The LEF abstract and the Liberty
-models at SS, TT and FF are not built yet. When they are, each corner's view is
-written in a session of its own from an SDC without driving cells, so that the
-fast view does not take the slow corner's clock-to-output.
+``make views`` writes every view of the routed block into ``build/twister/views``
+from the ECO round's database, netlist and GDS. The router writes the abstract,
+the extraction and the models. The other files are copies.
+
+=====================  ========================================================
+File                   Contents
+=====================  ========================================================
+``twister.gds``        the routed layout with the kit's cell layouts, and empty
+                       SRAM cells, since the kit has no SRAM layout
+``twister.lef``        the abstract, 594.864 x 122.580 um, with the 90 signal
+                       pins on M5, VDD and VSS as the M8 and M9 straps, and M1
+                       to M7 blocked over the whole die
+``twister_ss.lib``     Liberty model at SS (0.63 V, 100 C)
+``twister_tt.lib``     Liberty model at TT
+``twister_ff.lib``     Liberty model at FF
+``twister.v``          the routed netlist, without taps and fill
+``twister.spef``       the router's extraction of the routed layout, which the
+                       models were timed with
+``twister_func.sdc``   the functional mode's constraints, 941 ps
+``twister_shift.sdc``  the scan shift mode's constraints, 10 ns
+``twister_pins.csv``   the pin order, each pin's edge, layer, x from the die's
+                       west edge and offset from the centre line
+=====================  ========================================================
+
+Each model is written in a router session that has only its own corner's
+Liberty loaded, from the functional constraints with the ``set_driving_cell``
+lines taken out, so that no arc holds a driver that the top adds again. It
+times the block with the views' SPEF, 5% derates and the SRAMs at their typical
+views with 10% derates. The models hold the functional mode alone. scan_en is
+held at 0 there, so it has no arc, and the scan ports are timed at the
+functional clock. The shift mode is given only as constraints.
+
+The constraints count port delays from the mean register clock arrival through
+the sign-off command's own helper (``/opt/signoff/sdc.tcl``), which the top
+must have too or replace with its own reference. The offsets in the pin order
+equal those of the committed pin table, ``flow/pins.csv``.
+
+Model check
+-----------
+
+``make model-check`` times each model and the flat routed netlist with the
+same SPEF and the functional constraints in OpenSTA, and compares every port.
+Both sessions count the port delays from the clock pin, since the model has no
+registers to take a mean arrival from, and both keep the BUFx4 driver and 10 fF
+load. An input gives its setup and hold slack for each data edge, an output
+its latest and earliest arrival, and the clock pin its insertion. The check
+fails on a difference over 10 ps, on a port that either side leaves untimed,
+and on any driver with a load but no parasitics.
+
+We ran ``make views`` and ``make model-check`` at commit c43f5e7, on a copy of
+the ECO round's database, netlist and GDS of ``route-9`` (built from commit
+8667605). Every port is within 10 ps at every corner. The table gives the
+largest difference, model less flat, for each kind of arc.
+
+======  =========  =========  ================  ================  =========
+Corner  Setup      Hold       Clock to output,  Clock to output,  Insertion
+                              latest            earliest
+======  =========  =========  ================  ================  =========
+SS      +1.3 ps    -1.7 ps    +2.3 ps           +1.4 ps           +2.2 ps
+TT      +1.4 ps    -1.8 ps    +2.3 ps           +1.5 ps           +2.5 ps
+FF      +1.7 ps    -2.2 ps    +2.6 ps           +1.8 ps           +2.6 ps
+======  =========  =========  ================  ================  =========
+
+With the constraints' BUFx4 at the clock port and without derates, the models
+give a clock insertion of 237.0 to 300.1 ps at SS, 185.8 to 242.2 ps at TT and
+157.9 to 211.4 ps at FF, counted from the port. The driver takes 15 to 17 ps of
+it at SS, 10 to 12 ps at TT and about 8 ps at FF. The SRAMs have typical views
+only, so every figure here rests partly on them and is an estimate. The record
+*Own checks* gives the runs on bad inputs.

@@ -1,9 +1,9 @@
 Own checks
 ==========
 
-The sign-off command leaves five things to the project: the scan shift through every chain, the state of the
+The sign-off command leaves six things to the project: the scan shift through every chain, the state of the
 control outputs after a reset from an unknown start, the clock tree's insertion delay and skew, the
-utilization and aspect of the outline, and the SLVT share. Each has a short script and a Makefile target, and
+utilization and aspect of the outline, the SLVT share, and the Liberty models against the routed block. Each has a short script and a Makefile target, and
 ``make own-checks`` runs all of them, keeping each log in ``build/checks``. Every script prints ``FIGURE``
 lines and ends with ``PASS`` or ``FAIL``, and exits non-zero on a miss or when it cannot run. A missing file,
 tool or bench line is a failure.
@@ -36,6 +36,11 @@ What each check measures
   aspect of the core, which must lie between 4.5 and 5.5, and of the die.
 - ``make vt-check`` (``scripts/vt_share.tcl``) counts the final DEF's standard cells by threshold flavour,
   leaving out taps and fill, against an SLVT share of at most 28%.
+- ``make model-check`` (``scripts/model_check.py`` with ``scripts/port_timing.tcl``) times each corner's
+  Liberty model of the views and the flat routed netlist in OpenSTA, with the views' SPEF and the functional
+  constraints counted from the clock pin, and compares the setup and hold slack of every input, the latest
+  and earliest arrival of every output and the clock insertion, against 10 ps. It runs on the views that
+  ``make views`` wrote, and fails where a driver with a load has no parasitics.
 
 Figures on route-5
 ------------------
@@ -203,3 +208,60 @@ as the netlist reset check's bad input, on which it was seen to fail with the li
 
 We have not yet run the checks on the routed netlist of the next layout. It must show ``scan_out`` known
 before the miss leaves the open items, and its timing must confirm the placement figures above.
+
+Model check on route-9
+----------------------
+
+We ran ``make views`` and then ``make own-checks OWN_CHECKS=model-check`` at commit c43f5e7, on a copy of the
+ECO round's database, netlist and GDS of ``route-9``, in a build folder of its own, with make told to take
+the copied files as they stood (``-o``). The router wrote the abstract and the extraction in 17 s and each
+corner's model in 14 to 19 s, with four threads. The check took 6 minutes for the three corners, in two
+OpenSTA sessions a corner. In the flat sessions every driver with a load was annotated, and the 978 drivers
+without wires were floating outputs such as the SRAMs' spare read bits.
+
+======  ==================================  ====================================  =======
+Corner  Worst difference, model less flat   Where                                 Result
+======  ==================================  ====================================  =======
+SS      setup +1.3, hold -1.7,              ``out_data[11]`` latest rise          pass
+        output +2.3 / +1.4, insertion +2.2
+TT      setup +1.4, hold -1.8,              ``clk`` latest fall insertion         pass
+        output +2.3 / +1.5, insertion +2.5
+FF      setup +1.7, hold -2.2,              ``clk`` latest fall insertion and     pass
+        output +2.6 / +1.8, insertion +2.6  ``scan_out[0]`` latest rise
+======  ==================================  ====================================  =======
+
+The output figures are the latest and then the earliest arrival, all in ps. The model reads the clock
+about 2 ps later than the flat block at every corner, and each port's output arrival follows it.
+
+Seen to fail
+~~~~~~~~~~~~
+
+We wrote SS models of ``route-9`` that are wrong in known ways, each in a router session of its own with
+``flow/views_model.tcl`` and one setting changed, and judged them with ``--model ss=FILE`` in
+``MODEL_CHECK_OPTIONS``. A copy of the views' SPEF with 200 nets cut out was judged with ``--spef``.
+
+==============  ==========================================  ===============================================
+Bad input       How it was made                             What the check printed
+==============  ==========================================  ===============================================
+no derates      SS model written from the functional        ``FAIL model_check: 228 port figures differ by
+                constraints without their derates           more than 10.0 ps``, setup up to +25.7 ps at
+                                                            ``out_ready`` and hold up to +22.8 ps
+no gate step    SS model written with ``VIEW_TIMING_STEP``  ``FAIL model_check: 2 port figures differ by
+                naming an empty file                        more than 10.0 ps``, hold -15.6 ps at
+                                                            ``in_last`` and -14.9 ps at ``out_ready``
+cut SPEF        the views' SPEF less its first 200 nets,    ``FAIL port_timing: 200 drivers with loads have
+                given to the flat sessions                  no parasitics``
+==============  ==========================================  ===============================================
+
+Two faults known from other flows did not show in this router. The SS model written with the driving
+cells left in the constraints was the same file, byte for byte, and a fast model written with the slow and
+fast corners loaded together differed only in its minimum period (879 ps for 790). Both passed the check.
+We keep one corner a session and the constraints without driving cells all the same.
+
+Not run
+~~~~~~~
+
+The check compares each arc at the one slew and load that the constraints give, a BUFx4 driver and 10 fF,
+so the rest of each table is not judged. The shift mode has no model and is not compared. The SPEF is the
+router's extraction, and sign-off's own extraction of the same layout was not used.
+
