@@ -32,3 +32,6 @@ tree).
 
 ``layout.png`` shows ``route-7``: the placement density over the die after routing and fill, with the bank
 stacks at both ends and the check stores inside them.
+
+The mutants that survived sign-off's mutant check, and why no bench case can catch them, stand in their own
+record (Mutant survivors).
