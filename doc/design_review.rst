@@ -198,6 +198,8 @@ constraints/shift.sdc                    timed by sign-off on ``route-5``, setup
 run record *First placement*             written (R1 crossings, R9 density)
 run record *First routed pass*           written (R1 routed, R9 hold-buffer count, R5 shift
                                          timing)
+run record *Mutant survivors*            written, the six survivors of sign-off's mutant check on
+                                         ``route-9``, none of which changes anything at the ports
 ``make check-floorplan`` in CI           passes and fails on a bad layout (run record *Flow
                                          failure checks*), with no lane-group item, so R10 rests
                                          on the second review's count on ``place-3``
