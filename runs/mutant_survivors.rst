@@ -59,17 +59,18 @@ Why no port can differ
 * **109.** Bank 2's macros read during reset and in the first cycle after it, and write nothing, because
   ``macro_write`` is still reset to 0. The bank's E1 register holds the word read in the third cycle
   after reset only, and ``read_clear`` empties it at the end of that cycle. Nothing takes the pair's bus
-  then. No layer has been issued, the first
-  input beat moves at edge h + D + 1 at the earliest, and a posterior word needs eight beats.
+  then. No layer has been issued, the first input beat moves at edge h + D + 1 at the earliest, and a
+  posterior word needs eight beats.
 
 Runs on changed copies
 ----------------------
 
 Each change was made by hand in a copy of ``rtl/`` outside the repository. Changes 98 and 109 were put
-behind a parameter so that only group 2 or bank 2 changed, as in the draw. The bench was built as sign-off
-builds it (Verilator, ``--x-initial unique``) with a logger bound to the ports, which wrote every port's
-value in every cycle and is not kept. We ran sign-off's twelve runs and four runs with many reset cuts, from
-a start of zeros and of ones, and compared each port log with that of the unchanged RTL.
+behind a parameter so that only group 2 or bank 2 changed, as in the draw. The bench was built with
+Verilator as ``make bench32`` builds it, with ``--x-initial unique`` as sign-off adds, and with a logger
+bound to the ports, which wrote every port's value in every cycle and is not kept. We ran sign-off's
+twelve runs and four runs with many reset cuts, from a start of zeros and of ones, and compared each port
+log with that of the unchanged RTL.
 
 ======================  =======================================================================
 run                     plusargs
@@ -86,17 +87,20 @@ copy                                             runs        result
 3, 14, 29, 90, 98 and 109, each                  16 x 2      all pass, port logs equal to the RTL's in
                                                              every cycle (192 logs)
 98 and 109, three random starts, assertions off  16 x 3      all pass, 96 port logs equal
-every group's ``valid_e2`` without reset, every  16 x 2      all pass, 64 port logs equal
-bank's ``macro_enable`` resetting to 1
+98 in every lane group, and 109 in every bank    16 x 2      all pass, 64 port logs equal
 bank 3's read clock gate open only in reset      16          all fail, 16 port logs differ
 ===============================================  ==========  =========================================
 
 The last copy shows that the comparison sees a change at the ports. Sign-off's one-cycle reset runs never
 reset while group 2 held slot 14 at E1, the case of change 98 that touches the lanes' results. The three
 one-cycle cut runs above did so seven times, and five times with slot 0 there, with equal port logs each
-time. Across all
-sixteen runs on the unchanged RTL the pending hold of change 29 never held a read that no write held as
-well. Building one copy took about 30 seconds and its sixteen runs about 6 seconds, four at a time.
+time. Across all sixteen runs on the unchanged RTL the pending hold of change 29 never held a read that no
+write held as well. Building one copy took about 30 seconds and its sixteen runs about 6 seconds, four at
+a time.
+
+Sign-off's mutant check, run again on commit 6c788a0, whose RTL, bench and vectors are those of
+``route-9`` and which this record leaves unchanged, drew the same 50 mutants, gave each the same verdict and
+passed, with these six as its survivors. It took 9 minutes 20 seconds on four cores.
 
 Weakness
 --------
