@@ -189,20 +189,25 @@ bench runs restart, malformed, short,    passing, with the one-cycle reset runs 
 workload, reset, quota and parity        offsets, and on both netlists (gate-level simulation)
 ``make bench32``                         passing, single and parity cases at LANES = 32, with the
                                          staging check
-four-state reset simulation              passing on the RTL, run on the routed netlist of
-                                         ``route-5`` where six scan outputs were unknown, fixed in
-                                         ``route-6`` (run record *Own checks*)
+four-state reset simulation              passing on the RTL and on the routed netlist of
+                                         ``route-9``, after the stitch came to end every chain on
+                                         a register whose next state is known after reset (run
+                                         record *Own checks*)
 scan shift simulation                    passing, all eight chains of the routed netlist
-constraints/shift.sdc                    timed by sign-off on ``route-5``, setup and hold met at
-                                         SS, TT and FF
+constraints/shift.sdc                    timed by sign-off on ``route-9``, setup and hold met at
+                                         SS, TT and FF (run record *Second routed pass*)
 run record *First placement*             written (R1 crossings, R9 density)
 run record *First routed pass*           written (R1 routed, R9 hold-buffer count, R5 shift
                                          timing)
+run record *Second routed pass*          written (R1 routed, R9 density and the full hold-buffer
+                                         count, R5 shift timing, on ``route-9``)
 run record *Mutant survivors*            written, the six survivors of sign-off's mutant check on
                                          ``route-9``, none of which changes anything at the ports
 ``make check-floorplan`` in CI           passes and fails on a bad layout (run record *Flow
-                                         failure checks*), with no lane-group item, so R10 rests
-                                         on the second review's count on ``place-3``
+                                         failure checks*), and its lane-group item checks R10 on
+                                         every placement; it failed once on the first trial's
+                                         placement, before the flow moved stray lane cells back
+                                         into their field
 run record *Scheduling model run*        written (R12)
 ``make directed``                        passing, five runs with the staging check, in continuous
                                          integration (S1, S2)

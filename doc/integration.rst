@@ -11,12 +11,10 @@ signed off, so every figure here may still move.
 Outline and abutment
 ====================
 
-* The routed block of ``route-7`` has a die of 587.952 x 121.500 um and a core
-  of 583.632 x 117.180 um. The RTL freeze gives the outline that 48%
-  utilization calls for, a die of 594.648 x 122.580 um, which the next layout
-  pass takes (README, RTL freeze).
-* A row of forty copies is about 23.5 to 23.8 mm wide, depending on which
-  outline the final pass keeps.
+* The die is 594.864 x 122.580 um and the core 590.544 x 118.260 um, fixed in
+  the floorplan at RTL freeze (README, RTL freeze). ``route-9`` fills 47.96% of
+  the core with cells, taps and macros.
+* A row of forty copies is 23.795 mm wide.
 * The east and west edges carry no pins. They abut the neighbouring copies.
 * Routing stays on M1 to M7. M8 and M9 carry power only.
 
@@ -37,8 +35,9 @@ Clock
 
 * One clock, clk, at 941 ps in function and 10 ns in scan shift. There is no
   other clock and no asynchronous input.
-* The routed tree of ``route-7`` has 290 to 348 ps of insertion delay and 58 ps
-  of skew at SS, counted over registers and SRAM clock pins. The row's clock
+* The routed tree of ``route-9`` has 261 to 297 ps of insertion delay and 36 ps
+  of skew at SS by the router's extraction, counted over registers and SRAM
+  clock pins. The row's clock
   spine should be balanced to the block's clock pin with that latency in mind.
 * Port budgets count from the mean clock arrival at the registers (270 ps at SS
   on ``route-5``, by sign-off).

@@ -658,10 +658,12 @@ before routing, over the limit, so the flow places only a root buffer at the
 centre of mid-height and lets the tree builder lay out everything below it
 with strong buffers, copying clock gates where that shortens a branch. The
 SRAM clock pins stay on the register net, where the builder balances them with
-the registers beside them. Run record *Clock tree* gives the trials. On
-``route-7`` the routed tree reads 290 to 348 ps at SS with 58 ps of skew, only
-2 ps under the insertion limit, so it is the first figure to watch when the
-layout changes.
+the registers beside them. Run record *Clock tree* gives the trials. The root
+is driven straight from the clock pin, and the tree is built of SLVT buffers.
+On ``route-9`` the routed tree reads 261 to 297 ps at SS with 36 ps of skew by
+the router's extraction (run record *Second routed pass*). With a second root
+buffer and LVT stages, ``route-7`` had read 290 to 348 ps, only 2 ps under the
+insertion limit.
 
 Port delays count from the mean clock arrival at the registers. Inputs have
 470 ps (rst_n 380 ps) and outputs 425 ps. A path from an input pin to an output
@@ -759,8 +761,10 @@ The macros have a 50 ps hold time (55 ps with the derate). The posterior
 macros have ``8 x 264 = 2,112`` data, address and control inputs and the check
 store ``2 x 138 = 276``, and the plan allowed about three hold buffers for
 each of the 2,388 inputs, about 7,000 in all. The routed design of
-``route-7`` has 9,301 hold buffers, most of them added on the global routes
-(run record *First routed pass*).
+``route-9`` has 8,420 hold buffers. Only 236 of their chains end at an SRAM
+input, and 5,551 end at a scan flop's scan input, since the flow leaves
+scan_en free and so mends the shift paths' hold too (run record *Second
+routed pass*).
 
 Strip
 -----
