@@ -23,6 +23,8 @@ route-4   First routed pass     detailed route      +27.3     0         +7.7    
 route-5   First routed pass     GDS                 +47.5     0         +6.6        0 (259)   0         68,390       48.94%
 route-6   First routed pass     GDS                 +58.5     0         +6.9        0 (202)   0         68,390       49.07%
 route-7   First routed pass     GDS                 +20.9     0         +6.8        0 (585)   0         68,390       49.00%
+route-8   Second routed pass    GDS                 +72.4     0         +8.5        0 (406)   0         69,838       47.65%
+route-9   Second routed pass    GDS                 +61.2     0         +7.3        0 (345)   0         69,838       47.96%
 ========  ====================  ==================  ========  ========  ==========  ========  ========  ===========  ============
 
 ``place-1`` ran on an older working copy of the RTL than the other runs. The faults that the flow must stop
@@ -31,8 +33,9 @@ on were made once on copies of ``place-3`` (Flow failure checks). The WNS and ho
 count and run time. The clock tree's trials on the placed design are in their own record (Clock
 tree).
 
-``layout.png`` shows ``route-7``: the placement density over the die after routing and fill, with the bank
-stacks at both ends and the check stores inside them.
+``layout.png`` shows ``route-9``: the placement density over the die after routing and fill, with the bank
+stacks at both ends and the check stores inside them. The whole sign-off ran on ``route-9`` and wrote
+``signoff.csv``.
 
 The mutants that survived sign-off's mutant check, and why no bench case can catch them, stand in their own
 record (Mutant survivors).
