@@ -39,8 +39,12 @@ Clock
   of skew at SS by the router's extraction, counted over registers and SRAM
   clock pins. The row's clock
   spine should be balanced to the block's clock pin with that latency in mind.
-* Port budgets count from the mean clock arrival at the registers (270 ps at SS
-  on ``route-5``, by sign-off).
+* Port budgets count from the mean clock arrival at the registers (255 ps at SS
+  on ``route-9``, by sign-off).
+* Sign-off on ``route-9`` reads +72.7 ps of setup at SS and +5.5 ps of hold at
+  FF. The worst hold path ends at the west check-store SRAM's inputs, inside
+  the block, and a flat top-level timing run may read it a few ps worse than
+  the block alone, so it should be checked there.
 
 Reset and scan
 ==============
