@@ -207,9 +207,12 @@ model-check:
 # The whole sign-off run, then the project's own checks of what the command does not measure. The own checks
 # run whatever the verdict, and the target fails if either does. The views come first, since the model check
 # reads them.
+# Without a core count the command ran its timing corners one after another on one thread, so it is pinned here.
+SIGNOFF_CORES ?= 8
+
 signoff: final views
 	@status=0; \
-	signoff run signoff/twister.toml || status=1; \
+	signoff run signoff/twister.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
