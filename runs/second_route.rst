@@ -156,6 +156,25 @@ sustained rate                    97%
 The M6 and V7 markers of ``route-5`` did not come back in the 156 windows drawn, and the slowest clock pin at
 TT is 35.7 ps, so the DRC and clock rows have left the open items.
 
+With the list of open items empty, ``make signoff`` at commit 7c3fe1f judged the layout of the repeat build
+below, which is ``route-9`` byte for byte, on eight cores in 2 hours 17 minutes, and then ran the project's
+own checks.
+
+::
+
+  PASS  drc          3 of 3 items passed, 2584 s
+  PASS  slack        36 of 36 items passed, 5409 s
+  PASS  ir           2 of 2 items passed, 5709 s
+  PASS  clocks       10 of 10 items passed, 6997 s
+  PASS  routing      6 of 6 items passed, 8210 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS twister: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks that followed in the same target passed, each on the routed block: scan shift through all
+eight chains, the four-state reset check on the RTL and on the netlist, clock insertion and skew, utilization
+and aspect, the SLVT share, and the model check of the three Liberty views (2.3, 2.5 and 2.6 ps at most at
+SS, TT and FF, against 10 ps).
+
 Repeat build
 ------------
 
