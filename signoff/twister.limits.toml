@@ -51,3 +51,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_sustained_pct"
 min = 90.0
+
+# The outline fixed at RTL freeze: 594.864 x 122.580 um, 48% utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 72900.0
+max = 72920.0
