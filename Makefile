@@ -102,7 +102,13 @@ repair_settings = CLOCK_WIRE_LAYER SETUP_MARGIN HOLD_MARGIN
 $(BUILD_DIR)/10_clock_tree.odb: $(call stage_inputs,clock_tree,$(BUILD_DIR)/9_detail_place.odb flow/clock_report.tcl $(constraints))
 	$(call run_layout,clock_tree)
 
-$(BUILD_DIR)/11_repair.odb: $(call stage_inputs,repair,$(BUILD_DIR)/10_clock_tree.odb flow/clock_report.tcl $(constraints))
+# The chains are ordered again once the tree stands, so that neighbours share a leaf of it.
+scan_order_settings = SCAN_CHAINS SCAN_ORDER_WINDOW SCAN_ORDER_STEP HOLD_MARGIN CLOCK_WIRE_LAYER
+
+$(BUILD_DIR)/10_scan_order.odb: $(call stage_inputs,scan_order,$(BUILD_DIR)/10_clock_tree.odb $(constraints))
+	$(call run_layout,scan_order)
+
+$(BUILD_DIR)/11_repair.odb: $(call stage_inputs,repair,$(BUILD_DIR)/10_scan_order.odb flow/clock_report.tcl $(constraints))
 	$(call run_layout,repair)
 
 clock_tree: $(BUILD_DIR)/11_repair.odb

@@ -7,3 +7,11 @@ unset_case_analysis [get_ports scan_en]
 
 # Shifting runs at 10 ns with 5 ns left for the port, so the enable's tree gets the whole functional period here rather than a functional input's share.
 set_input_delay {*}$outside -max 0 [get_ports scan_en]
+
+# SRAM HOLD MARGIN
+# The SRAMs' views are typical only and give one hold time, 50 ps, to every input at every slew and corner. Their
+# delays take a 10% derate in the functional constraints, but their hold time takes none, so layout holds a further
+# 5 ps, 10% of that hold time, at their inputs alone: their clock pins take 13 ps of hold uncertainty here against the
+# clock's 8. With repair's hold margin of 5 ps on every path, the SRAM inputs are aimed at 10 ps past the 8 ps
+# uncertainty and every other input at 5 ps.
+set_clock_uncertainty -hold 13 [get_pins {*.u_macro/clk}]

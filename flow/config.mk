@@ -101,6 +101,12 @@ export TAP_DISTANCE = 25
 # SCAN
 export SCAN_CHAINS = 8
 
+# Once the tree stands, each chain runs leaf by leaf. From a leaf it steps to the first of the next four leaves of
+# the placed order whose clock comes at most 2 ps after the present one's at the fast corner, else to the earliest.
+# On route-9's tree this left 55 scan inputs below the hold margin before repair, against 1,430 in the placed order.
+export SCAN_ORDER_WINDOW = 4
+export SCAN_ORDER_STEP = 2
+
 # A chain runs through its band in stripes of 20 rows, which keeps most hops within a few microns.
 export SCAN_STRIPE = 5.4
 

@@ -1,5 +1,5 @@
 source flow/common.tcl
-open_stage 10_clock_tree
+open_stage 10_scan_order
 
 # CONSTRAINTS BEHIND THE TREE
 # With the tree built, the port delays count from the registers' mean clock arrival, which the constraints
