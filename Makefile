@@ -7,7 +7,7 @@ include flow/config.mk
 include tools/flow.mk
 
 .DEFAULT_GOAL := place
-.PHONY: synth floorplan place clock_tree global_route route final signoff reports congestion check-floorplan early picture pins FORCE
+.PHONY: synth floorplan place clock_tree global_route route final signoff release reports congestion check-floorplan early picture block-picture pins FORCE
 .SECONDARY:
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -194,9 +194,15 @@ $(VIEWS)/twister.gds: $(BUILD_DIR)/eco.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/twister_%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# Each mode's constraints name the clock pin that the port delays count from, found on the routed block, so that
+# they stand without the sign-off command's helper.
+views_sdc_settings = SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_LIBS
+
+$(VIEWS)/twister_%.sdc: $(call stage_inputs,views_sdc,$(BUILD_DIR)/15_eco.odb $(VIEWS)/twister.spef constraints/%.sdc)
+	@mkdir -p $(LOGS); echo "== views_sdc $*"; start=$$(date +%s); \
+	VIEW_MODE=$* VIEW_SOURCE_SDC=constraints/$*.sdc VIEW_TARGET_SDC=$@ \
+	  $(LAYOUT) flow/views_sdc.tcl > $(LOGS)/views_sdc_$*.log 2>&1 || { tail -40 $(LOGS)/views_sdc_$*.log; rm -f $@; exit 1; }; \
+	echo "views_sdc_$* $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
 
 views: $(addprefix $(VIEWS)/,twister.lef twister.gds twister.v twister.spef twister_pins.csv twister_func.sdc twister_shift.sdc) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/twister_$(corner).lib)
@@ -209,22 +215,39 @@ MODEL_CHECK_OPTIONS ?=
 model-check:
 	python3 scripts/model_check.py --views $(VIEWS) --build $(MODEL_CHECK_DIR) --corners $(VIEW_CORNERS) $(MODEL_CHECK_OPTIONS)
 
+# VIEW CONSTRAINTS CHECK
+# The routed block timed with the views' constraints and with the project's, each mode at each corner, port by port.
+VIEWS_SDC_CHECK_DIR ?= $(CHECKS_DIR)/views_sdc
+VIEWS_SDC_CHECK_OPTIONS ?=
+
+views-sdc-check:
+	python3 scripts/views_sdc_check.py --views $(VIEWS) --build $(VIEWS_SDC_CHECK_DIR) --corners $(VIEW_CORNERS) $(VIEWS_SDC_CHECK_OPTIONS)
+
 # SIGN-OFF
 # The whole sign-off run, then the project's own checks of what the command does not measure. The own checks
 # run whatever the verdict, and the target fails if either does. The views come first, since the model check
 # reads them.
 # Without a core count the command ran its timing corners one after another on one thread, so it is pinned here.
+# SIGNOFF_OPTIONS passes more, such as --record. make release judges with the release bars, where nothing may be
+# open, and never records.
 SIGNOFF_CORES ?= 8
+SIGNOFF_OPTIONS ?=
 
 signoff: final views
 	@status=0; \
-	signoff run signoff/twister.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/twister.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+release: final views
+	@status=0; \
+	signoff run signoff/twister.toml -j $(SIGNOFF_CORES) --release || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
 # OWN CHECKS
 # Each check reads the layout as it stands and fails when an input is missing, so none of them starts a layout stage.
-.PHONY: own-checks scan-check xcheck xcheck-netlist clock-check area-check vt-check model-check
+.PHONY: own-checks scan-check xcheck xcheck-netlist clock-check area-check vt-check model-check views-sdc-check
 
 include tools/xcheck.mk
 
@@ -234,7 +257,7 @@ CHECK_NETLIST ?= $(BUILD_DIR)/eco.v
 CHECK_SPEF ?=
 XCHECK_BENCH ?= tb/twister_xcheck_tb.sv
 CHECK_TOOL = openroad -no_splash -exit -threads 4
-OWN_CHECKS = scan-check xcheck xcheck-netlist clock-check area-check vt-check model-check
+OWN_CHECKS = scan-check xcheck xcheck-netlist clock-check area-check vt-check model-check views-sdc-check
 
 scan-check:
 	python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --build $(CHECKS_DIR)/scan --threads 4
@@ -293,10 +316,14 @@ check-floorplan: $(BUILD_DIR)/9_detail_place.odb
 early: $(BUILD_DIR)/placed.def
 	signoff run signoff/twister.toml --early $< --out build/signoff/early
 
-# LAYOUT PICTURE
+# LAYOUT PICTURES
+# The density map of the placed cells, and a picture of the block itself: macros, cells by kind, straps and pins.
 picture: $(BUILD_DIR)/eco.def
 	PICTURE_DEF=$< PICTURE_PNG=$(abspath $(BUILD_DIR))/layout.png PICTURE_WIDTH=900 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -gui scripts/layout_picture.tcl
+
+block-picture: $(BUILD_DIR)/eco.def
+	python3 scripts/block_picture.py --def $< --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --png $(BUILD_DIR)/block.png --width 1600
 
 # PIN TABLE
 pins:

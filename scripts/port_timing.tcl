@@ -83,12 +83,16 @@ proc measure {} {
   read_verilog [need_file [need PORT_TIMING_NETLIST]]
   link_design [need PORT_TIMING_TOP]
 
-  # CONSTRAINTS AND WIRES
+  # WIRES AND CONSTRAINTS
+  # The parasitics come first, since a port reference that the constraints take from the tree is found while they
+  # are read, and without wires it would be found on other arrivals.
+  if {$session eq "flat"} {
+    read_spef [need_file [need PORT_TIMING_SPEF]]
+  }
   set ::clock_tree_built 1
   read_sdc [need_file [need PORT_TIMING_SDC]]
   set_propagated_clock [all_clocks]
   if {$session eq "flat"} {
-    read_spef [need_file [need PORT_TIMING_SPEF]]
     check_annotation
   }
   report_worst_slack -max -digits 1
@@ -122,6 +126,10 @@ proc measure {} {
       set quantities {setup_rise slack_max_rise setup_fall slack_max_fall hold_rise slack_min_rise hold_fall slack_min_fall}
     } else {
       set quantities {max_rise arrival_max_rise max_fall arrival_max_fall min_rise arrival_min_rise min_fall arrival_min_fall}
+      # Sessions that compare two sets of constraints also want each output's own slack.
+      if {[info exists ::env(PORT_TIMING_OUTPUT_SLACK)] && $::env(PORT_TIMING_OUTPUT_SLACK)} {
+        lappend quantities setup_rise slack_max_rise setup_fall slack_max_fall hold_rise slack_min_rise hold_fall slack_min_fall
+      }
     }
     if {![llength $quantities]} {
       puts $out "$name,constant,none"
