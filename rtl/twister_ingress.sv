@@ -610,8 +610,22 @@ module twister_ingress (
   );
 
   // CHECKS
+  // Checks start once reset has been seen on two edges in a row, as state before it is arbitrary. From an
+  // arbitrary start the regional reset copies differ in the first cycle only, and from the second cycle on
+  // all carry the trunk's value, so a second reset cycle has reset the whole block. Both flags start clear
+  // in simulation from any start state, random ones too; nothing in the logic reads them, so synthesis
+  // drops them.
+  logic reset_seen = 1'b0;
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    reset_seen <= reset;
+    if (reset && reset_seen)
+      checking <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && !reset) begin
       assert (!(write_push && word_valid && tail_valid));
       assert (!(end_of_chain && !chain_active[end_chain]));
     end
