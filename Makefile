@@ -297,7 +297,7 @@ pins:
 	python3 flow/make_pins.py flow/pins.csv
 
 # MODEL AND VECTORS
-.PHONY: model-test cases bench bench32 directed wrap ci-install ci-function
+.PHONY: model-test cases bench bench32 directed random-start wrap ci-install ci-function
 
 model-test:
 	python3 -m pytest -q model
@@ -361,6 +361,33 @@ directed:
 	@echo "== directed runs"
 	$(call build_bench,$(DIRECTED_DIR),$(BENCH_CHECKS))
 	$(call run_bench,$(DIRECTED_DIR),$(DIRECTED_TESTS),)
+
+# RANDOM STARTS
+# Sign-off's RTL bench starts from zeros. Here every register and memory of the design and the bench starts from
+# random values instead, with the assertions on, and sign-off's twelve runs go from each of three such starts. A run
+# passes only if its last line is BENCH PASS.
+RANDOM_DIR = build/random
+RANDOM_SEEDS = 1 2 3
+RANDOM_PLUSARGS = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+
+random-start:
+	@echo "== bench from random starts"
+	$(call build_bench,$(RANDOM_DIR),--x-initial unique --x-assign unique)
+	@$(RANDOM_PLUSARGS) > $(RANDOM_DIR)/plusargs.txt
+	@failed=0; runs=0; \
+	for seed in $(RANDOM_SEEDS); do \
+	  while read -r plusargs; do \
+	    runs=$$((runs + 1)); \
+	    log=$(RANDOM_DIR)/seed$$seed-$$runs.log; \
+	    $(RANDOM_DIR)/obj/bench +verilator+quiet +verilator+rand+reset+2 +verilator+seed+$$seed $$plusargs +period_ns=0.941 \
+	      > $$log 2>&1; \
+	    last=$$(tail -n 1 $$log); \
+	    echo "seed $$seed, $$plusargs: $$last"; \
+	    [ "$$last" = "BENCH PASS" ] || failed=1; \
+	  done < $(RANDOM_DIR)/plusargs.txt; \
+	done; \
+	[ $$runs -gt 0 ] || { echo "no runs"; failed=1; }; \
+	exit $$failed
 
 # INDEX WRAP
 # One chain past 65,536 positions. Its vectors are too large to commit, so the model writes them here, and
