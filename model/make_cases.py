@@ -95,9 +95,10 @@ def malformed():
     beats += plain_packet(2, TYPE_ERROR, length=5, junk=junk)
     beats += broken.position(1, idle=3)
 
-    # LLR data for an unconfigured chain
+    # LLR data for an unconfigured chain, which leaves it unconfigured
     beats += stranger.position(0)
     beats += stranger.position(1, length=10)
+    beats += stranger.end()
     beats += good.position(2)
 
     # Short and long packets in an active chain
@@ -121,6 +122,9 @@ def malformed():
     beats += kept.end()
     beats += kept.end(junk=junk)
     beats += good.position(5) + good.end()
+
+    # The chain whose LLR packets were dropped starts its first block at position 0
+    beats += stranger.config() + stranger.position(0) + stranger.position(1) + stranger.end()
     return beats
 
 
