@@ -8,7 +8,8 @@ we worked out from the RTL what the change does and whether any port can see it,
 RTL with the change made by hand.
 
 None of the six changes anything at the ports, so no bench case can catch it, and we added none. Each stays a
-survivor of the draw. The bench, the RTL and the draw are unchanged.
+survivor of the draw. For these six the bench, the RTL and the draw are unchanged. A second draw, with seed 1,
+is recorded below.
 
 ======  ==================================  ==========================================  ==================
 mutant  place                               change                                      outcome
@@ -102,6 +103,86 @@ Sign-off's mutant check, run again on commit 6c788a0, whose RTL, bench and vecto
 ``route-9`` and which this record leaves unchanged, drew the same 50 mutants, gave each the same verdict and
 passed, with these six as its survivors. It took 9 minutes 20 seconds on four cores.
 
+Second draw, seed 1
+-------------------
+
+On 2026-12-20 we ran sign-off's mutant check with another draw, ``signoff run signoff/twister.toml --only
+mutants --seed 1 -j 4``, on commit 5ac35ba, whose RTL is that of commit b8e8e4a. It took 12 minutes 4 seconds
+on four cores. It drew 30 mutants over all modules and 20 in control logic, and caught 27 of the 30 and 19 of
+the 20, against bars of 26 and 14. It replaced three with others: mutants 4 and 108, which it proved
+equivalent, and mutant 17, a clock gate's test pin stuck at 0, which it set aside because that pin is held at
+0 in operation. Four survived.
+
+======  ==================================  ==========================================  =========================
+mutant  place                               change                                      outcome
+======  ==================================  ==========================================  =========================
+6       ``twister_egress.sv:295``           ``choose_error`` no longer clears           open, only the place of
+                                            ``prefer_error``                            error packets differs
+8       ``twister_retire_queue.sv:48``      ``output_free`` stuck at 1 in               no port differs, mutant
+                                            ``send_position``                           90 of the first draw
+22      ``twister_ingress.sv:310``          ``!dropped`` stuck at 1 in ``starting``     caught by the malformed
+                                                                                        run from commit 392c3fb
+105     ``twister_check_store.sv:73``       the west half's ``mark`` loses its reset    no port differs
+======  ==================================  ==========================================  =========================
+
+We ran the check again on commit 392c3fb, which adds the bench case for mutant 22. It drew the same 50
+mutants and gave each the same verdict, except that the malformed run caught 22: 28 of 30 and 19 of 20
+caught, in 10 minutes 20 seconds on four cores. The first draw, run again on that commit, still
+caught 27 of 30 and 17 of 20, with the six survivors above, in 12 minutes 7 seconds on four cores.
+
+Changes 6, 22 and 105 were made by hand in copies of ``rtl/`` outside the repository. On commit 392c3fb the
+bench was built as ``make random-start`` builds it, with ``--x-initial unique --x-assign unique`` and the port
+logger, and run with the assertions on from zeros, from ones and from three random starts
+(``+verilator+rand+reset+2 +verilator+seed+N`` for N from 1 to 3). We ran sign-off's twelve runs and the four
+cut runs above, and compared each port log with the unchanged RTL's from the same start.
+
+======================  ==========  ==============================================================
+copy                    runs        result
+======================  ==========  ==============================================================
+6                       16 x 5      all pass, 80 port logs equal
+105                     16 x 5      all pass, 80 port logs equal, 29 stale write sequences from
+                                    each start
+22                      16 x 4      the malformed run fails from each start, the other 60 pass
+======================  ==========  ==============================================================
+
+* **8** is mutant 90 of the first draw, with the same place and change, and its reasoning above holds.
+* **22.** With the change, the first beat of an LLR packet for an unconfigured chain counts as a start.
+  The chain is idle and so open, and the packet becomes position 0 of a block that never gets its words,
+  while the packet still gets error 3. The chain then holds a page and stays loading. The malformed run sent
+  two such packets to chain 2 and never used the chain again, so sign-off's runs passed with the change,
+  although a copy's port logs differed from the RTL's in the malformed and reset runs (on commit 5ac35ba).
+  The malformed run now sends chain 2 an end of chain right
+  after the dropped packets, which must give error 8 because no block is loading, and later a configuration
+  and a block of two positions, which must start at position 0. The run grew from 2,041 to 2,265 cycles in
+  the scheduling model, and sign-off's twelve runs passed on commit 392c3fb (``--only design,bench``, 4.6
+  seconds of simulation in all). The copy fails at the missing error: ``error status beat 14 is data 4004
+  chain 1 type 1 last 0, expected data 4008 chain 2 type 1 last 0``.
+* **105.** ``mark`` carries the issue of a layer's slot 14 through four stages to the start of its seven west
+  record writes. Without its reset in the west half, a bit taken at the first reset edge, or already on its way,
+  moves on through reset, while ``issue_valid`` is 0 from that edge on and shifts in zeros. A reset of five
+  edges or more empties the register. After a reset of one to four edges a stale bit can reach ``mark[3]`` once
+  reset has ended and start a write sequence. It writes the lanes' result registers into the abandoned layer's
+  slot, since ``mark_record`` has no reset, and the last of its seven writes reaches the macro at the 19th edge
+  after the first reset edge. Its ``write_due`` holds staging reads in those cycles. No layer has been issued by
+  then, because the first input beat moves at edge h + D + 1 at the earliest and a layer needs a position of 40
+  beats, so no staging read waits. Each staging read after reset follows the write of all seven words of its
+  slot by the row's previous update in the new traffic, as for mutant 14, so no stale word is read. A monitor
+  bound into the copy counted the stale sequences: 7 in sign-off's last run and 22 in the four cut runs from
+  every start, 203 west writes from each start, with no staging read waiting in any of their cycles.
+* **6.** ``prefer_error`` decides which goes first when an error packet and a chain's packet both wait, and the
+  design alternates. With the change, the register stays 1 from the first chain packet to the next reset, so a
+  waiting error always goes first. Every packet is still sent, the chains' packets and the errors keep their own
+  orders, and only the place of the errors among the other packets changes. The interface leaves that place free
+  (*Twister-LDPC interface*, section Output order), and the bench checks the two streams apart, as it allows.
+  The ports do show the change. We ran the malformed run with ``+stalls=short`` and ``+stalls=long`` for seeds 1
+  to 8 on the copy and on the RTL, outside sign-off's runs. All 32 passed, and with long stalls and seed 3 the
+  copy sent the same 56 packets in another order from the 15th packet on, with four errors in a row ahead of two
+  of chain 1's status packets, which the RTL sent between those errors. The change would also let a long stream
+  of malformed packets hold the chains' packets off the port while it lasts, which the alternation prevents, but
+  the specification sets no bound for that either. No bench case written from the interface can catch the
+  change, so 6 stays open. A case can catch it once the interface states the alternation, which is a change of
+  the specification and is not made here.
+
 Weakness
 --------
 
@@ -114,4 +195,5 @@ Not checked
 -----------
 
 No survivor has a formal proof. The reasoning above is by hand from the RTL, and the runs cover only the
-stimuli listed.
+stimuli listed. Survivor 6 of the second draw is open. The port logger and the monitor of the stale writes
+were written for these runs and are not kept.
