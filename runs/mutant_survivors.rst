@@ -87,7 +87,7 @@ copy                                             runs        result
 ===============================================  ==========  =========================================
 3, 14, 29, 90, 98 and 109, each                  16 x 2      all pass, port logs equal to the RTL's in
                                                              every cycle (192 logs)
-98 and 109, three random starts, assertions off  16 x 3      all pass, 96 port logs equal
+98 and 109, three random starts, assertions on   16 x 3      all pass, 96 port logs equal
 98 in every lane group, and 109 in every bank    16 x 2      all pass, 64 port logs equal
 bank 3's read clock gate open only in reset      16          all fail, 16 port logs differ
 ===============================================  ==========  =========================================
@@ -98,6 +98,17 @@ one-cycle cut runs above did so seven times, and five times with slot 0 there, w
 time. Across all sixteen runs on the unchanged RTL the pending hold of change 29 never held a read that no
 write held as well. Building one copy took about 30 seconds and its sixteen runs about 6 seconds, four at
 a time.
+
+The row of random starts was first run with the assertions off (see Random starts with the assertions on)
+and is now the run with them on, on commit 392c3fb, whose RTL is that of commit b8e8e4a. Copies 98 and 109
+were made afresh from that RTL, behind the same parameters. The bench was built as ``make random-start``
+builds it, with ``--x-initial unique --x-assign unique`` and the port logger, and each run started from
+``+verilator+rand+reset+2 +verilator+seed+N`` for N from 1 to 3. Each port log was compared with the
+unchanged RTL's from the same start. Both copies passed all 48 of their runs with every log equal, and so
+they did from zeros and from ones (80 runs and logs each). The unchanged RTL passed all 80 of its runs. Its
+logs from ones and from the three random starts equal its log from zeros from cycle 4 on, and differ only in
+cycles 0 to 3, before the reset reaches the port registers. The control copy, made afresh too, failed all 64
+of its runs from zeros and the three random starts, with every log different.
 
 Sign-off's mutant check, run again on commit 6c788a0, whose RTL, bench and vectors are those of
 ``route-9`` and which this record leaves unchanged, drew the same 50 mutants, gave each the same verdict and
@@ -183,13 +194,18 @@ copy                    runs        result
   change, so 6 stays open. A case can catch it once the interface states the alternation, which is a change of
   the specification and is not made here.
 
-Weakness
---------
+Random starts with the assertions on
+------------------------------------
 
-The RTL's assertions start once a flag named ``checking`` is set by a reset, but the flag itself has no
+The RTL's assertions used to start once a flag named ``checking`` was set by a reset, but the flag had no
 value before the first reset. From a random start the bench stopped at time 0 on the chain's end-of-chain
-assertion, so the random starts above ran with assertions off. Sign-off runs the RTL bench from zeros, where
-the flag starts at 0, so its runs are not affected.
+assertion, so the first random starts of the copies ran with the assertions off. Commit b8e8e4a gives that
+flag and a new one, ``reset_seen``, the value 0 at the start of simulation in nine modules, and starts the
+checks once reset has been seen on two edges in a row. Nothing in the logic reads the flags, and that commit
+records a synthesized netlist equal byte for byte to the frozen RTL's. ``make random-start`` (commit 5ac35ba)
+runs sign-off's twelve runs from three random starts with the assertions on. On commit 392c3fb it passed all
+36 runs in 56 seconds, build included. Every random start in this record, of the unchanged RTL and of the
+copies of both draws, ran with the assertions on, on commit 392c3fb.
 
 Not checked
 -----------
