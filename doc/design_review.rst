@@ -202,7 +202,9 @@ run record *First routed pass*           written (R1 routed, R9 hold-buffer coun
 run record *Second routed pass*          written (R1 routed, R9 density and the full hold-buffer
                                          count, R5 shift timing, on ``route-9``)
 run record *Mutant survivors*            written, the six survivors of sign-off's mutant check on
-                                         ``route-9``, none of which changes anything at the ports
+                                         ``route-9``, none of which changes anything at the ports,
+                                         and the four of the draw with seed 1, of which the
+                                         malformed run now catches one and one is open
 ``make check-floorplan`` in CI           passes and fails on a bad layout (run record *Flow
                                          failure checks*), and its lane-group item checks R10 on
                                          every placement; it failed once on the first trial's

@@ -37,5 +37,6 @@ tree).
 stacks at both ends and the check stores inside them. The whole sign-off ran on ``route-9`` and wrote
 ``signoff.csv``.
 
-The mutants that survived sign-off's mutant check, and why no bench case can catch them, stand in their own
-record (Mutant survivors).
+The mutants that survived sign-off's mutant check, in its first draw and in a second with seed 1, stand in
+their own record (Mutant survivors), with why no bench case can catch them, the bench case that now catches
+one, and the one that stays open.
