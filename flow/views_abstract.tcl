@@ -30,7 +30,8 @@ while {[gets $source line] >= 0} {
   } elseif {$in_obstructions && [lindex $words 0] eq "LAYER"} {
     set keep [expr {[lindex $words 1] in $kept_layers}]
   }
-  if {$keep} {
+  # The router's own stamp names the tool; the header above names the script instead.
+  if {$keep && ![string match "# generated-by:*" $line]} {
     puts $target $line
   }
 }

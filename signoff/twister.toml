@@ -34,3 +34,33 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement, and scan_en is 0 in operation"
+
+# The hand-off views in views/ are committed, and each must equal the one that make views has just built from the
+# routed block; the Liberty figures may differ by the command's own margin. The GDS, netlist and SPEF stay outputs.
+[[rebuilt]]
+committed = "views/twister.lef"
+built = "$layout/views/twister.lef"
+
+[[rebuilt]]
+committed = "views/twister_ss.lib"
+built = "$layout/views/twister_ss.lib"
+
+[[rebuilt]]
+committed = "views/twister_tt.lib"
+built = "$layout/views/twister_tt.lib"
+
+[[rebuilt]]
+committed = "views/twister_ff.lib"
+built = "$layout/views/twister_ff.lib"
+
+[[rebuilt]]
+committed = "views/twister_func.sdc"
+built = "$layout/views/twister_func.sdc"
+
+[[rebuilt]]
+committed = "views/twister_shift.sdc"
+built = "$layout/views/twister_shift.sdc"
+
+[[rebuilt]]
+committed = "views/twister_pins.csv"
+built = "$layout/views/twister_pins.csv"
