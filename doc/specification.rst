@@ -665,6 +665,19 @@ the router's extraction (run record *Second routed pass*). With a second root
 buffer and LVT stages, ``route-7`` had read 290 to 348 ps, only 2 ps under the
 insertion limit.
 
+Hold at the SRAM inputs gets 5 ps more margin than elsewhere. The SRAM views
+are typical only and give every input one hold time, 50 ps, at every slew and
+corner. The functional constraints derate the SRAMs' delays by 10% for that,
+as sign-off asks of a typical-only view, but a derate does not touch a hold
+time, so nothing in the constraints allows for the real memory's hold being
+longer than the typical figure at the fast corner. The margin is 10% of the
+50 ps, the same share. Every path also keeps the 5 ps that flat timing at the
+array's top may read worse than the block alone, so the SRAM inputs are aimed
+at 10 ps past the 8 ps uncertainty and every other input at 5 ps. The flow's
+own constraints give the SRAM clock pins 13 ps of hold uncertainty for this,
+so that repair holds the margin at those pins only; the sign-off constraints
+keep 8 ps everywhere, and their hold slack at the SRAM inputs shows the margin.
+
 Port delays count from the mean clock arrival at the registers. Inputs have
 470 ps (rst_n 380 ps) and outputs 425 ps. A path from an input pin to an output
 pin would have ``941 - 470 - 425 = 46`` ps, or 16 ps after the uncertainty, so
@@ -716,9 +729,16 @@ placement (``place-3``) swapped 28,642 flops and stitched eight chains of
 3,580 or 3,581, which load in 35.8 us at 100 MHz. The scan ports are declared
 in the RTL and scan_out is tied low there. The flow replaces the flops with
 scan flops after the floorplan and stitches the chains by location after the
-first global placement, ending each chain next to its output pin. ASAP7's scan
-flop (SDFH) has only an inverted output, so each hop inverts, and the shift
-simulation predicts scan_out from each chain's length. scan_en also drives
+first global placement, ending each chain next to its output pin. Once the
+clock tree stands, each chain is ordered again within its own flops: it runs
+through the flops of one leaf of the tree after another, and from a leaf steps
+to the first of the next four leaves along the placed order whose clock comes
+at most 2 ps later at the fast corner, else to the earliest of them. A direct
+hop between flops of one leaf keeps its hold at the fast corner, while a hop
+to a later leaf often did not, and hold repair then put buffers on it that
+also load the flop in function. ASAP7's scan flop (SDFH) has only an inverted
+output, so each hop inverts, and the shift simulation predicts scan_out from
+each chain's length. scan_en also drives
 the test enable of every clock gate, so the gates pass the clock while
 shifting. The macros are not in the chains.
 
