@@ -223,6 +223,18 @@ VIEWS_SDC_CHECK_OPTIONS ?=
 views-sdc-check:
 	python3 scripts/views_sdc_check.py --views $(VIEWS) --build $(VIEWS_SDC_CHECK_DIR) --corners $(VIEW_CORNERS) $(VIEWS_SDC_CHECK_OPTIONS)
 
+# SRAM HOLD CHECK
+# Hold slack at each SRAM's pin groups at FF, on sign-off's extraction of the routed block, against the
+# specification's 10 ps for the typical-only views.
+SRAM_HOLD_SPEF ?= build/signoff/twister/parasitics/FF.spef
+SRAM_HOLD_MARGIN ?= 10
+
+sram-hold-check:
+	@mkdir -p $(CHECKS_DIR)
+	@SRAM_HOLD_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" SRAM_HOLD_NETLIST=$(CHECK_NETLIST) SRAM_HOLD_SDC=constraints/func.sdc \
+	  SRAM_HOLD_SPEF=$(SRAM_HOLD_SPEF) SRAM_HOLD_MARGIN=$(SRAM_HOLD_MARGIN) SRAM_HOLD_OUT=$(CHECKS_DIR)/sram_hold.csv \
+	  sta -no_splash -exit -threads 2 scripts/sram_hold.tcl
+
 # SIGN-OFF
 # The whole sign-off run, then the project's own checks of what the command does not measure. The own checks
 # run whatever the verdict, and the target fails if either does. The views come first, since the model check
@@ -247,7 +259,7 @@ release: final views
 
 # OWN CHECKS
 # Each check reads the layout as it stands and fails when an input is missing, so none of them starts a layout stage.
-.PHONY: own-checks scan-check xcheck xcheck-netlist clock-check area-check vt-check model-check views-sdc-check
+.PHONY: own-checks scan-check xcheck xcheck-netlist clock-check area-check vt-check model-check views-sdc-check sram-hold-check
 
 include tools/xcheck.mk
 
@@ -257,7 +269,7 @@ CHECK_NETLIST ?= $(BUILD_DIR)/eco.v
 CHECK_SPEF ?=
 XCHECK_BENCH ?= tb/twister_xcheck_tb.sv
 CHECK_TOOL = openroad -no_splash -exit -threads 4
-OWN_CHECKS = scan-check xcheck xcheck-netlist clock-check area-check vt-check model-check views-sdc-check
+OWN_CHECKS = scan-check xcheck xcheck-netlist clock-check area-check vt-check model-check views-sdc-check sram-hold-check
 
 scan-check:
 	python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --build $(CHECKS_DIR)/scan --threads 4
