@@ -1,0 +1,61 @@
+DRC draws
+=========
+
+Sign-off's DRC runs the platform's KLayout deck on a fifth of the die's windows: the die is cut into 60 x 13
+windows of a little under 10 um, and each run draws 156 of them, weighted to the windows with most wires. On
+``route-10`` we ran the drc check with four further draws besides the one of the whole sign-off run, each with
+its own seed and output folder, on a copy of the ECO round's DEF, GDS and netlist (``-D layout=``), two at a time
+on three cores each, beside the whole run at a lower priority::
+
+    signoff run signoff/twister.toml --only drc --seed N -j 3 -D layout=build/r10copy --out build/signoff/drc_seedN
+
+==============  ========  =========  =====================  ============================
+Draw            Windows   Result     Stock markers, not     Time
+                                     judged
+==============  ========  =========  =====================  ============================
+whole run       156       pass       134,582                2,928 s on 8 cores
+seed 1          156       pass       132,060                5,098 s on 3 cores
+seed 2          156       pass       131,209                5,036 s on 3 cores
+seed 3          156       pass       130,738                5,620 s on 3 cores
+seed 4          156       pass       129,195                5,536 s on 3 cores
+==============  ========  =========  =====================  ============================
+
+Every draw found no marker in a rule that stock blocks keep clean, so nothing had to be fixed. The stock
+markers lie in the 13 or 14 rules that the sign-off command leaves unjudged for ASAP7.
+
+Windows
+-------
+
+``scripts/drc_windows.py`` finds each drawn window from the window layouts that a run leaves in its drc
+folder, by the middle of the extent of its vias, and writes ``drc_windows.csv``, which gives for each window of
+the die whether each draw took it. It fails when a run's report is missing or does not show the drc check
+passed, as it did on seed 1's folder before that run had ended. Together the five draws covered 407 of the 780
+windows (52.2%), and 373 were never drawn. The map below has north at the top and gives, for each window, how
+many draws took it, or a dot for none.
+
+::
+
+  ....................11121.......1111.....1..................
+  .....12.121......1.13332.1...123422..............111.1......
+  .....121....2.1....22122111122133....1.1..1.111.3..1111.1...
+  ....2.1.11.1.1...1112231232233323324.132.1..232131..12......
+  ....1.1..1........123.2113144114..31.1.4...242...1.1.1..1...
+  ......3.2....1....1.243311433331.21221311..21...1...13..1.1.
+  .......2.1.1......1213.413232412.1.3133221....11...1..1.....
+  ......321.121....2331421221.21211222213341411.1..1.1...1....
+  ........1.1...1..11221214443234.431.353211331.....221.......
+  ....1......12.1.213.3.4433223422.212424113321....21233......
+  ......221..3.12.23312424313232311222342213323.1.112.....1...
+  ......211.1.....211122122432313211.3133211222..11.11........
+  ....213211.11....21.51212332142.2.31312132123222..1..311..1.
+
+The windows never drawn lie mostly at both ends, over the bank stacks and check stores (x below 117 um and
+above 478 um, columns 0 to 11 and 48 to 59), where the SRAMs are black boxes with only their pins and the straps
+over them, and along the outer edges of the lane fields, which hold few cells. The busy middle of the die was
+drawn up to five times.
+
+Not checked
+-----------
+
+373 windows were never drawn. They have the fewest wires, but a marker there would not have been seen. The
+SRAMs have no layout, so the deck saw only their LEF pins.
