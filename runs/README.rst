@@ -25,6 +25,7 @@ route-6   First routed pass     GDS                 +58.5     0         +6.9    
 route-7   First routed pass     GDS                 +20.9     0         +6.8        0 (585)   0         68,390       49.00%
 route-8   Second routed pass    GDS                 +72.4     0         +8.5        0 (406)   0         69,838       47.65%
 route-9   Second routed pass    GDS                 +61.2     0         +7.3        0 (345)   0         69,838       47.96%
+route-10  Third routed pass     GDS                 +78.8     0         +8.7        0 (401)   0         69,838       47.08%
 ========  ====================  ==================  ========  ========  ==========  ========  ========  ===========  ============
 
 ``place-1`` ran on an older working copy of the RTL than the other runs. The faults that the flow must stop
@@ -33,9 +34,12 @@ on were made once on copies of ``place-3`` (Flow failure checks). The WNS and ho
 count and run time. The clock tree's trials on the placed design are in their own record (Clock
 tree).
 
-``layout.png`` shows ``route-9``: the placement density over the die after routing and fill, with the bank
-stacks at both ends and the check stores inside them. The whole sign-off ran on ``route-9`` and wrote
-``signoff.csv``.
+``layout.png`` shows ``route-10``: the placement density over the die after routing and fill, with the bank
+stacks at both ends and the check stores inside them. ``block.png``, drawn by ``make block-picture``
+(``scripts/block_picture.py``) from the DEF of ``route-10``, shows the block itself: the SRAMs, the cells coloured
+by unit (registers by unit, other logic grey, clock tree white, hold buffers red), the M8 and M9 supply straps and
+the signal pins. The whole sign-off ran on ``route-9`` and then on ``route-10``, whose run wrote ``signoff.csv``.
+The further DRC draws on ``route-10`` stand in their own record (DRC draws).
 
 The mutants that survived sign-off's mutant check, in its first draw and in a second with seed 1, stand in
 their own record (Mutant survivors), with why no bench case can catch them, the bench case that now catches
