@@ -1,9 +1,10 @@
 Own checks
 ==========
 
-The sign-off command leaves six things to the project: the scan shift through every chain, the state of the
+The sign-off command leaves eight things to the project: the scan shift through every chain, the state of the
 control outputs after a reset from an unknown start, the clock tree's insertion delay and skew, the
-utilization and aspect of the outline, the SLVT share, and the Liberty models against the routed block. Each has a short script and a Makefile target, and
+utilization and aspect of the outline, the SLVT share, the Liberty models against the routed block, the views'
+stand-alone constraints against the project's, and the hold margin at the SRAM inputs. Each has a short script and a Makefile target, and
 ``make own-checks`` runs all of them, keeping each log in ``build/checks``. Every script prints ``FIGURE``
 lines and ends with ``PASS`` or ``FAIL``, and exits non-zero on a miss or when it cannot run. A missing file,
 tool or bench line is a failure.
@@ -41,6 +42,14 @@ What each check measures
   constraints counted from the clock pin, and compares the setup and hold slack of every input, the latest
   and earliest arrival of every output and the clock insertion, against 10 ps. It runs on the views that
   ``make views`` wrote, and fails where a driver with a load has no parasitics.
+- ``make views-sdc-check`` (``scripts/views_sdc_check.py`` with ``scripts/port_timing.tcl``) times the routed
+  netlist with the views' SPEF, once with the views' constraints and once with the project's, each mode at
+  each corner in an OpenSTA session of its own, and compares every port's setup and hold slack against 2 ps.
+  It fails on a port that one side times and the other does not, and on views' constraints that still source
+  the sign-off command's helper.
+- ``make sram-hold-check`` (``scripts/sram_hold.tcl``) times the routed netlist with sign-off's FF extraction
+  and the functional constraints, and gives the worst hold slack of each SRAM's address, write-data and enable
+  pins, against the 10 ps of the specification's clocking section.
 
 Figures on route-5
 ------------------
@@ -285,3 +294,49 @@ The check compares each arc at the one slew and load that the constraints give, 
 so the rest of each table is not judged. The shift mode has no model and is not compared. The SPEF is the
 router's extraction, and sign-off's own extraction of the same layout was not used.
 
+
+Figures on route-10
+-------------------
+
+``make signoff SIGNOFF_OPTIONS=--record`` at commit cd610c8 ran every own check after the sign-off command, on
+the ECO round's DEF and netlist of ``route-10`` (Third routed pass), and every one passed. The whole target took
+3 hours 13 minutes on eight cores, beside other runs.
+
+================  =================================================  ===============  ======
+Check             Figure                                             Limit            Result
+================  =================================================  ===============  ======
+scan shift        8 of 8 chains, 28,820 flops, longest 3,603         every chain      pass
+reset, RTL        0 unknown control cycles                           0                pass
+reset, netlist    0 unknown control cycles, scan_out included        0                pass
+clock tree        219.7 to 271.7 ps, skew 52.0 ps                    350 ps, 80 ps    pass
+utilization       47.08%, core aspect 4.994, die 4.853               48 +/- 2%        pass
+SLVT share        4.58% of 101,773 cells                             28%              pass
+models            2.6 ps at most (FF insertion), 2.2 at SS, 2.5 at   10 ps            pass
+                  TT
+views' SDC        1.11 ps at most (SS), 0.68 at TT, 0.30 at FF,      2 ps             pass
+                  both modes
+SRAM hold         15.3 ps, west check store's write data             10 ps            pass
+================  =================================================  ===============  ======
+
+The views' constraints name ``u_bank_2.writeback_hold[442]$_DFF_P_/CLK`` as the port reference. Its arrival
+lies within 0.12 ps of the registers' mean at every corner on the router's extraction, and the largest
+difference, 1.11 ps, is that of its early and late arrivals against those of the pin that the project's
+constraints pick at SS.
+
+Seen to fail, new checks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================  ====================================================  ==============================================
+Check               Bad input                                             What it printed
+==================  ====================================================  ==============================================
+views' SDC          a copy of the functional views' constraints whose     ``FAIL views_sdc_check: 4 port slacks differ
+                    output stream leaves out ``out_last`` (``--view-sdc   by more than 2.0 ps or are timed by one side
+                    func=FILE``), at SS                                   only``
+SRAM hold           the margin raised to 16 ps (``SRAM_HOLD_MARGIN``)     ``FAIL sram_hold: 1 SRAM pin groups have less
+                                                                          than 16 ps of hold slack``
+==================  ====================================================  ==============================================
+
+The first run of the views' SDC check, before the port timing script read the parasitics ahead of the
+constraints, failed on 2,124 slacks by up to 5.3 ps: the project's constraints had picked their reference pin
+on arrivals without wires. The first run of the SRAM hold script stopped on ``no SRAM in the netlist`` because
+its query of the macros matched nothing; it now picks them by their Liberty cell.
