@@ -660,8 +660,9 @@ with strong buffers, copying clock gates where that shortens a branch. The
 SRAM clock pins stay on the register net, where the builder balances them with
 the registers beside them. Run record *Clock tree* gives the trials. The root
 is driven straight from the clock pin, and the tree is built of SLVT buffers.
-On ``route-9`` the routed tree reads 261 to 297 ps at SS with 36 ps of skew by
-the router's extraction (run record *Second routed pass*). With a second root
+On ``route-10`` the routed tree reads 226 to 282 ps at SS with 57 ps of skew by
+the router's extraction, and sign-off reads 52 ps of skew (run record *Third
+routed pass*). ``route-9`` had read 261 to 297 ps with 36 ps. With a second root
 buffer and LVT stages, ``route-7`` had read 290 to 348 ps, only 2 ps under the
 insertion limit.
 
@@ -781,10 +782,11 @@ The macros have a 50 ps hold time (55 ps with the derate). The posterior
 macros have ``8 x 264 = 2,112`` data, address and control inputs and the check
 store ``2 x 138 = 276``, and the plan allowed about three hold buffers for
 each of the 2,388 inputs, about 7,000 in all. The routed design of
-``route-9`` has 8,420 hold buffers. Only 236 of their chains end at an SRAM
-input, and 5,551 end at a scan flop's scan input, since the flow leaves
-scan_en free and so mends the shift paths' hold too (run record *Second
-routed pass*).
+``route-9`` had 8,420 hold buffers, and 5,551 of their chains ended at a scan
+flop's scan input, since the flow leaves scan_en free and so mends the shift
+paths' hold too. With the chains ordered behind the tree (see Scan),
+``route-10`` has 1,483: 288 chains end at an SRAM input, 237 at a scan input
+and 535 at another data input (run record *Third routed pass*).
 
 Strip
 -----
