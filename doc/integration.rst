@@ -5,96 +5,163 @@ Twister-LDPC integration notes
 These notes are for the owner of the array that holds eighty copies of the
 block, forty per carrier, side by side in rows. What is seen at the ports is
 given in *Twister-LDPC interface*, and the design itself in *Twister-LDPC
-specification*. Figures name the run that measured them. The design is not
-signed off, so every figure here may still move.
+specification*. The block is ``route-10``, the layout of commit 365337c. Every
+figure here comes from the whole sign-off run of ``route-10``, ``make signoff``
+at commit cd610c8, and the own checks that followed it, unless another run is
+named. The SRAMs have typical timing views only, so every figure that rests on
+them is an estimate.
 
 Outline and abutment
 ====================
 
-* The die is 594.864 x 122.580 um and the core 590.544 x 118.260 um, fixed in
-  the floorplan at RTL freeze (README, RTL freeze). ``route-9`` fills 47.96% of
-  the core with cells, taps and macros.
-* A row of forty copies is 23.795 mm wide.
-* The east and west edges carry no pins. They abut the neighbouring copies.
-* Routing stays on M1 to M7. M8 and M9 carry power only.
+* The die is 594.864 x 122.580 um (72,918 um2) and the core 590.544 x
+  118.260 um, 2.16 um inside the die on every side. ``route-10`` fills
+  47.08% of the core with cells, taps and macros. A row of forty copies is
+  23.795 mm wide.
+* The east and west edges carry no pins and abut the neighbouring copies
+  directly. Along each of them lies a bank stack, two SRAMs of 33.25 x 46.8 um
+  stacked 93.6 um tall and flush with the south core edge, with cell rows
+  above it up to the north core edge. Along these two edges nothing below M8
+  lies in the 2.16 um margin: the cell rows and the M5 to M7 straps end inside
+  the core, and the nearest signal wire is 32.6 um from the edge. Abutted copies need no keep-out beyond the margin.
+* Signals use M1 to M7, and the abstract blocks M1 to M7 over the whole die,
+  so the array routes nothing across a copy below M8.
+* The supply straps are continuous across the abutment. M8 runs east-west
+  from die edge to die edge, 1.6 um wide at a 10.8 um pitch, so each M8 strap
+  meets its neighbour's at the shared edge. M9 runs north-south over the
+  core's height, 1.6 um wide at a 21.6 um pitch, for the array's grid above to
+  take.
 
 Pins
 ====
 
-* Every pin is on M5, one every 0.96 um. Inputs, the clock, the reset, the
-  scan ports and in_ready are on the north edge (67 pins). The output stream
-  and out_ready are on the south edge (23 pins).
+* Every signal pin is on M5, one every 0.96 um. Inputs, the clock, the reset,
+  the scan ports and in_ready are on the north edge (67 pins). The output
+  stream and out_ready are on the south edge (23 pins).
 * Each bus runs in bit order from west to east, and the north and south groups
   are centred on the same x range over the middle of the block.
-* ``flow/pins.csv`` gives every pin's edge, layer and offset from the die's
-  centre line, and is the pin order for the array. ``flow/make_pins.py``
-  writes it.
+* ``views/twister_pins.csv`` gives every pin's edge, layer, x from the die's
+  west edge and offset from the die's centre line. The offsets equal those of
+  the committed pin table, ``flow/pins.csv``.
 
 Clock
 =====
 
 * One clock, clk, at 941 ps in function and 10 ns in scan shift. There is no
   other clock and no asynchronous input.
-* The routed tree of ``route-9`` has 261 to 297 ps of insertion delay and 36 ps
-  of skew at SS by the router's extraction, counted over registers and SRAM
-  clock pins. The row's clock
-  spine should be balanced to the block's clock pin with that latency in mind.
-* Port budgets count from the mean clock arrival at the registers (255 ps at SS
-  on ``route-9``, by sign-off).
-* Sign-off on ``route-9`` reads +72.7 ps of setup at SS and +5.5 ps of hold at
-  FF. The worst hold path ends at the west check-store SRAM's inputs, inside
-  the block, and a flat top-level timing run may read it a few ps worse than
-  the block alone, so it should be checked there.
+* Clock insertion delay of the rising edge from the clk pin to the register
+  and SRAM clock pins, timed flat on the views' SPEF without derates and with
+  the constraints' BUFx4 at the pin, by the model check; the Liberty models
+  agree with it within 2.6 ps:
 
-Reset and scan
-==============
+  ======  ==========================  =============================
+  Corner  Insertion, earliest-latest  Mean register arrival (ports)
+  ======  ==========================  =============================
+  SS      207.0 to 269.0 ps           229.1 ps
+  TT      160.8 to 213.3 ps           176.6 ps
+  FF      135.0 to 184.6 ps           149.2 ps
+  ======  ==========================  =============================
+
+  The mean register arrival is sign-off's, midway between early and late with
+  the 5% derates, as the port budgets count it. The row's clock spine should
+  be balanced to the block's clk pin with these latencies in mind.
+* Port budgets count from the mean register arrival: inputs have 470 ps
+  (rst_n 380 ps) and outputs 425 ps. The views' constraints name the
+  register clock pin that lies nearest that mean at every corner,
+  ``u_bank_2.writeback_hold[442]$_DFF_P_/CLK``, as the reference of every
+  port delay, so they stand without the sign-off command's helper that the
+  project's own constraints source. ``make views-sdc-check`` times the routed
+  block with both and compares every port's slack, in both modes at all three
+  corners; the largest difference was 1.11 ps.
+* Sign-off reads +87.4 ps of setup at SS and +8.5 ps of hold at FF. The SRAM
+  inputs hold at least 15.3 ps at FF, against the 10 ps that the
+  specification's clocking section asks there because the SRAM views are
+  typical only.
+
+Paths to time again flat
+------------------------
+
+Hold inside a block can read a few ps worse in flat timing at the top than
+in the block alone, which is why repair keeps 5 ps of margin on every path. A
+flat top-level run should look again at these:
+
+* hold at the SRAM inputs at FF, whose margin rests on the typical-only views;
+* the port paths, whose budgets count from the block's mean register arrival
+  and so depend on how the spine meets the clk pin;
+* the worst hold paths of the block, the scan hops at 8.5 ps at FF, the worst
+  from ``u_reset.reset_west_channel`` to the scan input of
+  ``u_scheduler.bank_egress_valid[2]``.
+
+Reset
+=====
 
 * rst_n is synchronous and active low, with a 380 ps input delay. It is
-  registered beside its pin and distributed by a three-stage tree, so a reset
-  takes effect three edges after the pin is sampled low. A pulse of at least
-  four cycles is needed before traffic may resume in the first cycle after
-  release.
-* scan_en is held at 0 in function. Eight scan chains run from scan_in[n] to
-  scan_out[n], each of 3,602 or 3,603 flops. The kit's scan flop has an
-  inverting output, so a chain may invert. The scan shift check traces each
-  chain's length and polarity from the netlist (run record *Own checks*).
+  registered beside its pin and reaches the logic through a tree of three
+  stages (D = 3 in *Twister-LDPC interface*, section Reset).
+* A single low sample is a full reset. in_ready and out_valid fall two edges
+  after the first low sample and rise again three edges after the first high
+  one at the earliest, so the first beat after a reset moves at the fourth
+  edge after rst_n is sampled high. A sender may offer a beat in the first
+  cycle after release, and it is taken once in_ready rises.
+* The first output packet after every reset is the reset status packet.
+
+Scan
+====
+
+* scan_en is held at 0 in function. The eight chains run from scan_in[n] to
+  scan_out[n] and have 3,602 flops (chains 0, 2, 4 and 6) or 3,603 (chains 1,
+  3, 5 and 7).
+* The kit's scan flop has only an inverting output, and every hop runs from
+  one flop's output to the next flop's scan input, directly or through the
+  buffers that hold repair added. A chain of n flops therefore presents at
+  scan_out the value shifted in n cycles earlier, inverted when n is odd, so
+  chains 1, 3, 5 and 7 invert. ``make scan-check`` flushes each chain and
+  checks this.
+* Shift runs at 10 ns. Shift-mode hold at FF is +8.5 ps.
 
 Power
 =====
 
-* VDD and VSS come in on the block's M8 straps, 1.6 um wide at a 10.8 um pitch,
-  which run from edge to edge so that abutted copies join. M9 straps, 1.6 um
-  wide at a 21.6 um pitch, cross them and are the block's other supply pins.
-* Sign-off measured 144 mW on the workload run and a static drop of 0.86% on
-  ``route-5``, with the SRAMs at 3 mW (64 x 256) and 4 mW (256 x 128) each.
-  The array's own drop adds to the block's, against the specification's 3% per
-  rail.
+* VDD and VSS come in on the block's M8 and M9 straps, which are its supply
+  pins.
+* Power on the workload run: 143.5 mW at TT, with the SRAMs at 3 mW
+  (64 x 256) and 4 mW (256 x 128) each, as the requirements give for IR
+  analysis.
+* Static IR drop from the block's pins: 1.45% on VDD and 1.38% on VSS, both
+  at the bank 2 SRAMs. The requirements' 3% per rail is shared between the
+  block and the array's grid, since the drops add, so the block leaves the
+  array's grid 1.55% of VDD and 1.62% of VSS down to its pins. Sign-off fed
+  the block over all of its top straps, so a grid with fewer feed points may
+  read more drop inside the block as well.
 
 Hand-off views
 ==============
 
-``make views`` writes every view of the routed block into ``build/twister/views``
-from the ECO round's database, netlist and GDS. The router writes the abstract,
-the extraction and the models. The other files are copies.
+The small views are committed in ``views/``, each with a first line that
+names the script that wrote it, and sign-off holds each equal to the one that
+``make views`` has just built from the routed block. The GDS, the netlist and
+the SPEF are too large to commit. ``make views`` writes them into
+``build/twister/views``.
 
 =====================  ========================================================
 File                   Contents
 =====================  ========================================================
-``twister.gds``        the routed layout with the kit's cell layouts, and empty
-                       SRAM cells, since the kit has no SRAM layout
 ``twister.lef``        the abstract, 594.864 x 122.580 um, with the 90 signal
                        pins on M5, VDD and VSS as the M8 and M9 straps, and M1
                        to M7 blocked over the whole die
-``twister_ss.lib``     Liberty model at SS (0.63 V, 100 C)
+``twister_ss.lib``     Liberty model at SS
 ``twister_tt.lib``     Liberty model at TT
 ``twister_ff.lib``     Liberty model at FF
-``twister.v``          the routed netlist, without taps and fill
-``twister.spef``       the router's extraction of the routed layout, which the
-                       models were timed with
 ``twister_func.sdc``   the functional mode's constraints, 941 ps
 ``twister_shift.sdc``  the scan shift mode's constraints, 10 ns
 ``twister_pins.csv``   the pin order, each pin's edge, layer, x from the die's
                        west edge and offset from the centre line
+``twister.gds``        (build only) the routed layout with the kit's cell
+                       layouts, and empty SRAM cells, since the kit has no SRAM
+                       layout
+``twister.v``          (build only) the routed netlist, without taps and fill
+``twister.spef``       (build only) the router's extraction of the routed
+                       layout, which the models were timed with
 =====================  ========================================================
 
 Each model is written in a router session that has only its own corner's
@@ -105,11 +172,6 @@ views with 10% derates. The models hold the functional mode alone. scan_en is
 held at 0 there, so it has no arc, and the scan ports are timed at the
 functional clock. The shift mode is given only as constraints.
 
-The constraints count port delays from the mean register clock arrival through
-the sign-off command's own helper (``/opt/signoff/sdc.tcl``), which the top
-must have too or replace with its own reference. The offsets in the pin order
-equal those of the committed pin table, ``flow/pins.csv``.
-
 Model check
 -----------
 
@@ -117,28 +179,6 @@ Model check
 same SPEF and the functional constraints in OpenSTA, and compares every port.
 Both sessions count the port delays from the clock pin, since the model has no
 registers to take a mean arrival from, and both keep the BUFx4 driver and 10 fF
-load. An input gives its setup and hold slack for each data edge, an output
-its latest and earliest arrival, and the clock pin its insertion. The check
-fails on a difference over 10 ps, on a port that either side leaves untimed,
-and on any driver with a load but no parasitics.
-
-We ran ``make views`` and ``make model-check`` at commit c43f5e7, on a copy of
-the ECO round's database, netlist and GDS of ``route-9`` (built from commit
-8667605). Every port is within 10 ps at every corner. The table gives the
-largest difference, model less flat, for each kind of arc.
-
-======  =========  =========  ================  ================  =========
-Corner  Setup      Hold       Clock to output,  Clock to output,  Insertion
-                              latest            earliest
-======  =========  =========  ================  ================  =========
-SS      +1.3 ps    -1.7 ps    +2.3 ps           +1.4 ps           +2.2 ps
-TT      +1.4 ps    -1.8 ps    +2.3 ps           +1.5 ps           +2.5 ps
-FF      +1.7 ps    -2.2 ps    +2.6 ps           +1.8 ps           +2.6 ps
-======  =========  =========  ================  ================  =========
-
-With the constraints' BUFx4 at the clock port and without derates, the models
-give a clock insertion of 237.0 to 300.1 ps at SS, 185.8 to 242.2 ps at TT and
-157.9 to 211.4 ps at FF, counted from the port. The driver takes 15 to 17 ps of
-it at SS, 10 to 12 ps at TT and about 8 ps at FF. The SRAMs have typical views
-only, so every figure here rests partly on them and is an estimate. The record
-*Own checks* gives the runs on bad inputs.
+load. It fails on a difference over 10 ps, on a port that either side leaves
+untimed, and on any driver with a load but no parasitics. On ``route-10`` the
+largest difference was 2.6 ps.
