@@ -149,5 +149,10 @@ Not checked
   routes.
 - The SRAM margin rests on the typical-only views. The 10 ps is a judgement from their flat hold time and the
   derate that sign-off applies to their delays, not a characterised figure.
+- The project's equivalence check runs on the placed netlist, where it passed in continuous integration at
+  cd610c8; the chains are ordered after placement. Run by hand on the routed netlist of ``route-10`` it ended
+  inconclusive (exit 2, no answer) after 27 minutes with 8,922 registers it could not pair, so it is not counted
+  as a pass. Sign-off's equiv and rtl checks proved the routed netlist equal to the synthesized one and to the
+  RTL, all 28,820 registers and 2,398 macro inputs, in the whole run.
 - The partial run on ``route-9``'s copy was stopped after its slack check, so the power and IR of ``route-9``
   above come from its whole run in *Second routed pass*.
