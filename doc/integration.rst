@@ -5,10 +5,12 @@ Twister-LDPC integration notes
 These notes are for the owner of the array that holds eighty copies of the
 block, forty per carrier, side by side in rows. What is seen at the ports is
 given in *Twister-LDPC interface*, and the design itself in *Twister-LDPC
-specification*. The block is ``route-10``, the layout of commit 365337c. Every
-figure here comes from the whole sign-off run of ``route-10``, ``make signoff``
-at commit cd610c8, and the own checks that followed it, unless another run is
-named. The SRAMs have typical timing views only, so every figure that rests on
+specification*. The block is ``route-10``, the layout of commit 365337c,
+released as 1.0 at commit 2f46bb9. Every figure here comes from the release
+run, which built the block from a clean checkout and judged it with the
+sign-off command's release bars, and from the own checks run beside it
+(run record *Release 1.0*), unless another run is named. Its figures equal
+those of the whole sign-off run at cd610c8. The SRAMs have typical timing views only, so every figure that rests on
 them is an estimate.
 
 Outline and abutment
@@ -141,7 +143,8 @@ The small views are committed in ``views/``, each with a first line that
 names the script that wrote it, and sign-off holds each equal to the one that
 ``make views`` has just built from the routed block. The GDS, the netlist and
 the SPEF are too large to commit. ``make views`` writes them into
-``build/twister/views``.
+``build/twister/views``, and the run record *Release 1.0* gives each one's
+size and SHA-256.
 
 =====================  ========================================================
 File                   Contents

@@ -39,7 +39,8 @@ stacks at both ends and the check stores inside them. ``block.png``, drawn by ``
 (``scripts/block_picture.py``) from the DEF of ``route-10``, shows the block itself: the SRAMs, the cells coloured
 by unit (registers by unit, other logic grey, clock tree white, hold buffers red), the M8 and M9 supply straps and
 the signal pins. The whole sign-off ran on ``route-9`` and then on ``route-10``, whose run wrote ``signoff.csv``.
-The further DRC draws on ``route-10`` stand in their own record (DRC draws).
+The further DRC draws on ``route-10`` stand in their own record (DRC draws), and the release run from a clean
+checkout in its own (Release 1.0).
 
 The mutants that survived sign-off's mutant check, in its first draw and in a second with seed 1, stand in
 their own record (Mutant survivors), with why no bench case can catch them, the bench case that now catches
