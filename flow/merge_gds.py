@@ -46,5 +46,12 @@ result = pya.Layout()
 result.dbu = layout.dbu
 result_top = result.create_cell(top.name)
 result_top.copy_tree(top)
-result.write(gds_file)
+
+# FIXED DATES
+# The library and structure records would hold the date of the build; written without them, a rebuild from
+# the same DEF gives the same file byte for byte.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+result.write(gds_file, save_options)
 print("GDS %s, %d cells under %s" % (gds_file, len(list(result.each_cell())), top.name))
