@@ -342,7 +342,7 @@ pins:
 	python3 flow/make_pins.py flow/pins.csv
 
 # MODEL AND VECTORS
-.PHONY: model-test cases bench bench32 directed random-start wrap ci-install ci-function
+.PHONY: model-test cases bench bench32 directed store-check random-start wrap ci-install ci-function
 
 model-test:
 	python3 -m pytest -q model
@@ -367,7 +367,9 @@ BENCH_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_T
 # The 32-lane and directed builds also bind a check into the check store that fails a staging read of a
 # slot whose previous update still has record writes to come. Sign-off's bench may not reach inside the
 # design, so its runs go without it.
-BENCH_CHECKS = tb/twister_stage_check.sv
+# They also bind beside each lane group a reference lane with release 1.0's delay-line v2c store, and fail on
+# any new message or layer record that differs from it.
+BENCH_CHECKS = tb/twister_stage_check.sv tb/twister_lane_reference.sv tb/twister_store_check.sv
 
 define build_bench
 	@mkdir -p $(1)
@@ -406,6 +408,31 @@ directed:
 	@echo "== directed runs"
 	$(call build_bench,$(DIRECTED_DIR),$(BENCH_CHECKS))
 	$(call run_bench,$(DIRECTED_DIR),$(DIRECTED_TESTS),)
+
+# STORE CHECK
+# Sign-off's twelve runs with the bench checks bound. Each run must end in BENCH PASS, and in each run that
+# decodes, every lane group must report that its comparison started.
+STORE_DIR = build/store
+STORE_GROUPS = 9
+
+store-check:
+	@echo "== store check"
+	$(call build_bench,$(STORE_DIR),$(BENCH_CHECKS))
+	@$(RANDOM_PLUSARGS) > $(STORE_DIR)/plusargs.txt
+	@failed=0; runs=0; \
+	while read -r plusargs; do \
+	  runs=$$((runs + 1)); \
+	  log=$(STORE_DIR)/run$$runs.log; \
+	  $(STORE_DIR)/obj/bench +verilator+quiet $$plusargs > $$log 2>&1; \
+	  last=$$(tail -n 1 $$log); \
+	  groups=$$(grep -c '^store check: comparing' $$log); \
+	  echo "$$plusargs: $$last, $$groups groups compared"; \
+	  [ "$$last" = "BENCH PASS" ] || failed=1; \
+	done < $(STORE_DIR)/plusargs.txt; \
+	groups=$$(grep -c '^store check: comparing' $(STORE_DIR)/run1.log); \
+	[ "$$groups" -eq $(STORE_GROUPS) ] || { echo "the workload run compared $$groups groups, not $(STORE_GROUPS)"; failed=1; }; \
+	[ $$runs -gt 0 ] || { echo "no runs"; failed=1; }; \
+	exit $$failed
 
 # RANDOM STARTS
 # Sign-off's RTL bench starts from zeros. Here every register and memory of the design and the bench starts from

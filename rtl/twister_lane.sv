@@ -1,6 +1,7 @@
 // Check-node lane for one check of a layer, in offset min-sum with 15 edges.
 module twister_lane (
   input  logic        clk,
+  input  logic [14:0] clk_store,          // gated per slot: edge e loads v2c store entry e, edge 14 also the layer result
   // old message, cycle before E3
   input  logic [24:0] record_old,         // {min1, min2, idx, signs} of the previous update
   input  logic        old_first,          // first update of the row, every old message is 0
@@ -9,17 +10,17 @@ module twister_lane (
   // running minimum, cycle before E4
   input  logic [6:0]  posterior,
   input  logic        layer_start,        // slot 0
-  input  logic        layer_end,          // slot 14
   input  logic [3:0]  slot,
   // new message, cycle before E19
   input  logic [3:0]  drain_slot,
+  input  logic [14:0] drain_select,       // one-hot of drain_slot, none for slot 15
   input  logic [1:0]  drain_offset,
   output logic [6:0]  posterior_new,
   output logic [24:0] record_new,
   output logic        parity              // XOR of the hard decisions read by the last layer
 );
 
-  localparam int DEPTH = 15;              // v2c store, E4 + e to E19 + e
+  localparam int DEPTH = 15;              // v2c store entries, one for each slot of a layer
 
   function automatic logic [6:0] saturate(input logic [7:0] sum);
     if (sum[7] != sum[6])
@@ -108,16 +109,21 @@ module twister_lane (
   end
 
   // V2C STORE
-  logic [6:0] v2c_delay [1:DEPTH];
+  // Entry e takes the v2c of slot e, and only on that slot's edge, so each entry's clock runs once a layer.
+  // The entry is read twice: its sign at slot 14 for the layer result, and in full by the drain at slot e of
+  // the next 15 cycles. A layer's 15 slots come on 15 edges in a row, and the next layer's slot 0 comes 15 edges
+  // or more after this layer's, so slot e of the next layer overwrites entry e on the drain's edge at the
+  // earliest, after the drain has read it. That is the v2c of 15 edges before, as a 15-stage delay line gives.
+  logic [6:0] v2c_store [0:DEPTH-1];
 
-  always_ff @(posedge clk) begin
-    v2c_delay[1] <= v2c;
-    for (int k = 2; k <= DEPTH; k++)
-      v2c_delay[k] <= v2c_delay[k-1];
+  for (genvar e = 0; e < DEPTH; e++) begin : store
+    always_ff @(posedge clk_store[e])
+      v2c_store[e] <= v2c;
   end
 
   // LAYER RESULT
-  // At slot 14 the store holds edge e at depth 14 - e, so the signs come from it.
+  // At slot 14 entries 0 to 13 hold the layer's earlier edges, so the signs come from them.
+  // The result loads on slot 14's edge, the edge of the store's entry 14, and shares its clock.
   logic [14:0] layer_signs;
   logic [2:0]  result_minimum1;
   logic [2:0]  result_minimum2;
@@ -127,18 +133,16 @@ module twister_lane (
 
   always_comb begin
     for (int e = 0; e < 14; e++)
-      layer_signs[e] = v2c_delay[14-e][6];
+      layer_signs[e] = v2c_store[e][6];
     layer_signs[14] = v2c[6];
   end
 
-  always_ff @(posedge clk) begin
-    if (layer_end) begin
-      result_minimum1 <= next_minimum1;
-      result_minimum2 <= next_minimum2;
-      result_index <= next_index;
-      result_signs <= layer_signs;
-      result_parity <= next_parity;
-    end
+  always_ff @(posedge clk_store[14]) begin
+    result_minimum1 <= next_minimum1;
+    result_minimum2 <= next_minimum2;
+    result_index <= next_index;
+    result_signs <= layer_signs;
+    result_parity <= next_parity;
   end
 
   assign record_new = {result_minimum1, result_minimum2, result_index, result_signs};
@@ -152,7 +156,13 @@ module twister_lane (
   logic [7:0] drain_message;
   logic [7:0] drain_sum;
 
-  assign drain_v2c = v2c_delay[DEPTH];
+  // The drain reads entry drain_slot through a one-hot AND-OR; slot 15 selects no entry and reads 0.
+  always_comb begin
+    drain_v2c = 7'd0;
+    for (int e = 0; e < DEPTH; e++)
+      drain_v2c = drain_v2c | (v2c_store[e] & {7{drain_select[e]}});
+  end
+
   assign drain_pick = (drain_slot == result_index) ? result_minimum2 : result_minimum1;
   assign drain_magnitude = (drain_pick > {1'b0, drain_offset}) ? drain_pick - {1'b0, drain_offset} : 3'd0;
   assign drain_sign = (^result_signs) ^ drain_v2c[6];

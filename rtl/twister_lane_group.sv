@@ -159,21 +159,49 @@ module twister_lane_group #(
     end
   end
 
+  // V2C STORE CLOCK GATES
+  // Gate e opens on the edge of slot e only and clocks entry e of every lane's v2c store, so each entry's
+  // clock runs once a layer where a delay line's ran on every edge. Gate 14 also clocks the lanes' layer
+  // results, which load on slot 14. The store and the results have no reset, so the gates stay shut in reset.
+  logic [14:0] store_enable;
+  logic [14:0] clk_store;
+
+  for (genvar e = 0; e < 15; e++) begin : store_gate
+    assign store_enable[e] = valid_e3 & (slot_e3 == 4'(e));
+
+    twister_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (store_enable[e]),
+      .test_enable (scan_en),
+      .clk_gated   (clk_store[e])
+    );
+  end
+
+  // DRAIN SELECT
+  // One-hot of the drain counter for the lanes' store read; count 15 selects no entry.
+  logic [14:0] drain_select;
+
+  always_comb begin
+    for (int e = 0; e < 15; e++)
+      drain_select[e] = (drain_slot == 4'(e));
+  end
+
   // LANES
   logic [GROUP_LANES-1:0] parities;
 
   for (genvar n = 0; n < GROUP_LANES; n++) begin : lane
     twister_lane u_lane (
       .clk           (clk_group),
+      .clk_store     (clk_store),
       .record_old    (records_old[n*25 +: 25]),
       .old_first     (first_e2),
       .old_slot      (slot_e2),
       .old_offset    (offset_e2),
       .posterior     (distributed[n*7 +: 7]),
       .layer_start   (layer_start),
-      .layer_end     (layer_end),
       .slot          (slot_e3),
       .drain_slot    (drain_slot),
+      .drain_select  (drain_select),
       .drain_offset  (drain_offset),
       .posterior_new (posteriors_new[n*7 +: 7]),
       .record_new    (records_new[n*25 +: 25]),
