@@ -84,6 +84,11 @@ File                   Bytes         SHA-256
 
 The first seven are committed in ``views/``; the last three are build outputs only.
 
+A later rebuild of release 1.0 from a clean checkout, at its commit, repeated the SHA-256 of the netlist, the
+SPEF and all seven committed views, but not the GDS's: the size was equal, and the GDS's library and structure
+records hold the date of the build. So the GDS's SHA-256 above stands for this build only. From release 1.1 on,
+the GDS is written without dates (``flow/merge_gds.py``), so that a rebuild repeats it too.
+
 Not checked
 -----------
 
