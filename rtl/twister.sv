@@ -73,6 +73,7 @@ module twister
   twister_ingress u_ingress (
     .clk            (clk),
     .reset          (reset_centre),
+    .scan_en        (scan_en),
     .port_enable    (ingress_enable),
     .in_valid       (in_valid),
     .in_ready       (in_ready),

@@ -2,6 +2,7 @@
 module twister_ingress (
   input  logic             clk,
   input  logic             reset,
+  input  logic             scan_en,
   input  logic             port_enable,
 
   // INPUT PORT
@@ -230,6 +231,8 @@ module twister_ingress (
 
   // CHAIN STATE
   logic [59:0]      config_shifts;             // beats 0 and 1
+  logic [29:0]      config_first_shifts;
+  logic [29:0]      config_second_shifts;
   logic [1:0]       config_offset;
   logic [5:0]       loading;                   // block active and not ended
   logic [5:0][15:0] position;
@@ -364,26 +367,59 @@ module twister_ingress (
   // A beat waiting in the decode stage may write the staging registers more
   // than once. That is harmless, since no other packet can reach them until the
   // beat is taken.
+  logic config_first;
+  logic config_second;
+  logic clk_config_first;
+  logic clk_config_second;
+
+  assign config_first = decode_valid && decode_action == ACTION_CONFIG && decode_index == 6'd0;
+  assign config_second = decode_valid && decode_action == ACTION_CONFIG && decode_index == 6'd1;
+
+  twister_clock_gate u_clock_gate_config_first (
+    .clk         (clk),
+    .enable      (config_first),
+    .test_enable (scan_en),
+    .clk_gated   (clk_config_first)
+  );
+
+  twister_clock_gate u_clock_gate_config_second (
+    .clk         (clk),
+    .enable      (config_second),
+    .test_enable (scan_en),
+    .clk_gated   (clk_config_second)
+  );
+
   always_ff @(posedge clk) begin
     commit_select <= decode_select;
     commit_shifts <= decode_data[29:0];
-    if (decode_valid && decode_action == ACTION_CONFIG) begin
-      if (decode_index == 6'd0) begin
-        config_shifts[29:0] <= decode_data[29:0];
-        config_offset <= decode_data[31:30];
-      end
-      if (decode_index == 6'd1) begin
-        config_shifts[59:30] <= decode_data[29:0];
-      end
-    end
   end
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 6; c++) begin
-      if (commit_valid && commit_select[c]) begin
-        shadow_config[c] <= {config_offset, commit_shifts, config_shifts};
-      end
-    end
+  always_ff @(posedge clk_config_first) begin
+    config_first_shifts <= decode_data[29:0];
+    config_offset <= decode_data[31:30];
+  end
+
+  always_ff @(posedge clk_config_second)
+    config_second_shifts <= decode_data[29:0];
+
+  assign config_shifts = {config_second_shifts, config_first_shifts};
+
+  // Each chain's shadow copy has a clock gate of its own.
+  for (genvar c = 0; c < 6; c++) begin : shadow
+    logic        clk_shadow;
+    logic [91:0] word;
+
+    twister_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (commit_valid && commit_select[c]),
+      .test_enable (scan_en),
+      .clk_gated   (clk_shadow)
+    );
+
+    always_ff @(posedge clk_shadow)
+      word <= {config_offset, commit_shifts, config_shifts};
+
+    assign shadow_config[c] = word;
   end
 
   // CHAIN REGISTERS
@@ -433,17 +469,32 @@ module twister_ingress (
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset)
       loading <= 6'd0;
-      position <= '0;
-    end else begin
+    else
       loading <= (loading | start_select) & ~end_select;
-      for (int c = 0; c < 6; c++) begin
-        if (start_select[c]) begin
-          position[c] <= loading[c] ? position[c] + 16'd1 : 16'd0;
-        end
-      end
+  end
+
+  // Each position counter has a clock gate of its own, open during reset.
+  for (genvar c = 0; c < 6; c++) begin : counter
+    logic        clk_position;
+    logic [15:0] count;
+
+    twister_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (start_select[c] | reset),
+      .test_enable (scan_en),
+      .clk_gated   (clk_position)
+    );
+
+    always_ff @(posedge clk_position) begin
+      if (reset)
+        count <= 16'd0;
+      else
+        count <= loading[c] ? count + 16'd1 : 16'd0;
     end
+
+    assign position[c] = count;
   end
 
   // PADDING
@@ -540,17 +591,34 @@ module twister_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_load) begin
-      word_chain <= tail_valid ? tail_chain : write_chain;
-      word_column <= tail_valid ? tail_column : write_column;
-      word_llr <= tail_valid ? tail_llr : merged;
-    end
-    if (tail_load) begin
-      tail_chain <= write_chain;
-      tail_column <= write_column;
-      tail_llr <= merged;
-    end
+  // The head and the tail each clock only when they load.
+  logic clk_head;
+  logic clk_tail;
+
+  twister_clock_gate u_clock_gate_head (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .clk_gated   (clk_head)
+  );
+
+  twister_clock_gate u_clock_gate_tail (
+    .clk         (clk),
+    .enable      (tail_load),
+    .test_enable (scan_en),
+    .clk_gated   (clk_tail)
+  );
+
+  always_ff @(posedge clk_head) begin
+    word_chain <= tail_valid ? tail_chain : write_chain;
+    word_column <= tail_valid ? tail_column : write_column;
+    word_llr <= tail_valid ? tail_llr : merged;
+  end
+
+  always_ff @(posedge clk_tail) begin
+    tail_chain <= write_chain;
+    tail_column <= write_column;
+    tail_llr <= merged;
   end
 
   // LLR of bit i sits at [5i+4:5i] and becomes the posterior at [7i+6:7i].
