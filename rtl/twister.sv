@@ -147,6 +147,7 @@ module twister
   ) u_scheduler (
     .clk                    (clk),
     .reset                  (reset_centre),
+    .scan_en                (scan_en),
     .shadow_config          (shadow_config),
     .chain_open             (chain_open),
     .chain_active           (chain_active),

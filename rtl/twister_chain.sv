@@ -7,6 +7,7 @@ module twister_chain
 ) (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   scan_en,
 
   // INGRESS EVENTS
   input  logic                   position_start,
@@ -153,7 +154,18 @@ module twister_chain
   always_ff @(posedge clk)
     row_step <= row + 16'd1;
 
-  always_ff @(posedge clk) begin
+  // The layer sequence and the sweep count move only on these events, and
+  // the gate is open during reset.
+  logic clk_layer;
+
+  twister_clock_gate u_clock_gate_layer (
+    .clk         (clk),
+    .enable      (reset | finish | advance | skip),
+    .test_enable (scan_en),
+    .clk_gated   (clk_layer)
+  );
+
+  always_ff @(posedge clk_layer) begin
     if (reset || finish) begin
       sweep_first_row <= 16'hfffc;
       sweep_first_mod6 <= 3'd2;
@@ -190,18 +202,37 @@ module twister_chain
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (position_start && block_state == BLOCK_IDLE)
-      working_config <= shadow_config;
-  end
+  // WORKING CONFIGURATION
+  logic clk_config;
 
-  always_ff @(posedge clk) begin
+  twister_clock_gate u_clock_gate_config (
+    .clk         (clk),
+    .enable      (position_start && block_state == BLOCK_IDLE),
+    .test_enable (scan_en),
+    .clk_gated   (clk_config)
+  );
+
+  always_ff @(posedge clk_config)
+    working_config <= shadow_config;
+
+  // POSITIONS
+  // The page table and the position counts move only on ingress events, and
+  // the gate is open during reset.
+  logic clk_position;
+
+  twister_clock_gate u_clock_gate_position (
+    .clk         (clk),
+    .enable      (reset | finish | position_start | position_loaded | end_of_chain),
+    .test_enable (scan_en),
+    .clk_gated   (clk_position)
+  );
+
+  always_ff @(posedge clk_position) begin
     if (position_start)
       page_table[next_position[2:0]] <= position_page;
   end
 
-  // POSITIONS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_position) begin
     if (reset || finish) begin
       next_position <= 16'd0;
       loaded_count <= 16'd0;
@@ -213,12 +244,12 @@ module twister_chain
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_position) begin
     if (position_start)
       newest_position <= next_position;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_position) begin
     if (end_of_chain)
       last_position <= newest_position;
   end
@@ -227,7 +258,7 @@ module twister_chain
   // The selected layer's state stays in place for the prepare cycle and moves
   // on with advance. A candidate row past the end of the chain skips to the
   // next sweep.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_layer) begin
     if (reset || finish) begin
       row <= 16'd0;
       lag <= 3'd0;

@@ -4,6 +4,7 @@ module twister_free_list
 (
   input  logic       clk,
   input  logic       reset,
+  input  logic       scan_en,
 
   // ALLOCATION
   input  logic       allocate,
@@ -61,7 +62,17 @@ module twister_free_list
   assign released_chain = owner[release_held[5] ? EVEN_PAGES + int'(release_held[4:0]) : int'(release_held[4:0])];
 
   // BITMAP
-  always_ff @(posedge clk) begin
+  // The bitmap changes only on an allocation or a release, and its gate is open during reset.
+  logic clk_bitmap;
+
+  twister_clock_gate u_clock_gate_bitmap (
+    .clk         (clk),
+    .enable      (allocate | release_pending | reset),
+    .test_enable (scan_en),
+    .clk_gated   (clk_bitmap)
+  );
+
+  always_ff @(posedge clk_bitmap) begin
     if (reset) begin
       free_even <= '1;
       free_odd <= '1;
@@ -96,10 +107,17 @@ module twister_free_list
     owner_chain <= allocate_chain;
   end
 
-  always_ff @(posedge clk) begin
-    if (owner_write)
-      owner[owner_page[5] ? EVEN_PAGES + int'(owner_page[4:0]) : int'(owner_page[4:0])] <= owner_chain;
-  end
+  logic clk_owner;
+
+  twister_clock_gate u_clock_gate_owner (
+    .clk         (clk),
+    .enable      (owner_write),
+    .test_enable (scan_en),
+    .clk_gated   (clk_owner)
+  );
+
+  always_ff @(posedge clk_owner)
+    owner[owner_page[5] ? EVEN_PAGES + int'(owner_page[4:0]) : int'(owner_page[4:0])] <= owner_chain;
 
   always_comb begin
     free_count = 6'd0;

@@ -4,6 +4,7 @@ module twister_retire_queue
 (
   input  logic             clk,
   input  logic             reset,
+  input  logic             scan_en,
 
   // LAYERS
   input  logic             push,
@@ -58,14 +59,33 @@ module twister_retire_queue
   end
 
   // QUEUE
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_chain[write_pointer] <= push_chain;
+  // Each entry has a clock gate of its own.
+  for (genvar n = 0; n < DEPTH; n++) begin : entry
+    logic             clk_entry;
+    logic [2:0]       chain;
+    logic [2:0][15:0] index;
+    logic [2:0]       mask;
+    logic [2:0][5:0]  pages;
+
+    twister_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (push && write_pointer == 2'(n)),
+      .test_enable (scan_en),
+      .clk_gated   (clk_entry)
+    );
+
+    always_ff @(posedge clk_entry) begin
+      chain <= push_chain;
       for (int k = 0; k < 3; k++)
-        entry_index[write_pointer][k] <= push_row + 16'(k) - 16'd2;
-      entry_mask[write_pointer] <= push_mask;
-      entry_pages[write_pointer] <= push_pages;
+        index[k] <= push_row + 16'(k) - 16'd2;
+      mask <= push_mask;
+      pages <= push_pages;
     end
+
+    assign entry_chain[n] = chain;
+    assign entry_index[n] = index;
+    assign entry_mask[n] = mask;
+    assign entry_pages[n] = pages;
   end
 
   always_ff @(posedge clk) begin
@@ -100,21 +120,42 @@ module twister_retire_queue
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The descriptor loads on either send, the current layer on a status send only.
+  logic clk_descriptor;
+  logic clk_current;
+
+  twister_clock_gate u_clock_gate_descriptor (
+    .clk         (clk),
+    .enable      (send_position | send_status),
+    .test_enable (scan_en),
+    .clk_gated   (clk_descriptor)
+  );
+
+  twister_clock_gate u_clock_gate_current (
+    .clk         (clk),
+    .enable      (send_status),
+    .test_enable (scan_en),
+    .clk_gated   (clk_current)
+  );
+
+  always_ff @(posedge clk_descriptor) begin
     if (send_position) begin
       retire_kind <= 1'b1;
       retire_chain <= current_chain;
       retire_index <= current_index[position];
       retire_page <= current_pages[position];
-    end else if (send_status) begin
+    end else begin
       retire_kind <= 1'b0;
       retire_chain <= entry_chain[read_pointer];
       retire_index <= entry_index[read_pointer][2];
       retire_page <= 6'd0;
-      current_chain <= entry_chain[read_pointer];
-      current_index <= entry_index[read_pointer];
-      current_pages <= entry_pages[read_pointer];
     end
+  end
+
+  always_ff @(posedge clk_current) begin
+    current_chain <= entry_chain[read_pointer];
+    current_index <= entry_index[read_pointer];
+    current_pages <= entry_pages[read_pointer];
   end
 
   // CHECKS

@@ -6,6 +6,7 @@ module twister_scheduler
 ) (
   input  logic                               clk,
   input  logic                               reset,
+  input  logic                               scan_en,
 
   // INGRESS
   input  logic [CHAINS-1:0][CONFIG_BITS-1:0] shadow_config,
@@ -116,6 +117,7 @@ module twister_scheduler
     ) u_chain (
       .clk             (clk),
       .reset           (reset),
+      .scan_en         (scan_en),
       .position_start  (position_start && position_chain == 3'(c)),
       .position_page   (allocated_page),
       .shadow_config   (shadow_config[c]),
@@ -154,6 +156,7 @@ module twister_scheduler
   twister_free_list u_free_list (
     .clk            (clk),
     .reset          (reset),
+    .scan_en        (scan_en),
     .allocate       (position_start),
     .allocate_class (chain_position_parity[position_chain]),
     .allocate_chain (position_chain),
@@ -281,21 +284,38 @@ module twister_scheduler
   logic [2:0][5:0]        next_pages;
   logic [89:0]            next_shifts;
 
-  always_ff @(posedge clk) begin
-    if (preparing_first) begin
-      next_chain <= header_chain;
-      next_row <= header_row;
-      next_first <= header_first;
-      next_final <= header_final;
-      next_retiring <= header_retiring;
-      next_pass <= header_pass;
-      next_offset <= header_config[91:90];
-      next_record <= header_record;
-      next_retire_mask <= {header_row_last, header_row_last && header_row_low != 2'd0, header_row_low == 2'd2};
-      next_zero <= {header_row_low != 2'd2, header_row_low == 2'd0, 1'b0};
-      next_pages <= chain_pages[header_chain];
-      next_shifts <= header_config[89:0];
-    end
+  // The next layer, the parity copies and the staging request load only in
+  // the header cycle, the program only in the cycle after it.
+  logic clk_prepare_first;
+  logic clk_prepare_second;
+
+  twister_clock_gate u_clock_gate_prepare_first (
+    .clk         (clk),
+    .enable      (preparing_first),
+    .test_enable (scan_en),
+    .clk_gated   (clk_prepare_first)
+  );
+
+  twister_clock_gate u_clock_gate_prepare_second (
+    .clk         (clk),
+    .enable      (preparing_second),
+    .test_enable (scan_en),
+    .clk_gated   (clk_prepare_second)
+  );
+
+  always_ff @(posedge clk_prepare_first) begin
+    next_chain <= header_chain;
+    next_row <= header_row;
+    next_first <= header_first;
+    next_final <= header_final;
+    next_retiring <= header_retiring;
+    next_pass <= header_pass;
+    next_offset <= header_config[91:90];
+    next_record <= header_record;
+    next_retire_mask <= {header_row_last, header_row_last && header_row_low != 2'd0, header_row_low == 2'd2};
+    next_zero <= {header_row_low != 2'd2, header_row_low == 2'd0, 1'b0};
+    next_pages <= chain_pages[header_chain];
+    next_shifts <= header_config[89:0];
   end
 
   // PROGRAM
@@ -310,30 +330,26 @@ module twister_scheduler
   logic [SLOTS-1:0][5:0]  program_shift;
   logic [SLOTS-1:0]       program_parity;           // a copy of the row parity per slot
 
-  always_ff @(posedge clk) begin
-    if (preparing_first)
-      program_parity <= {SLOTS{header_row[0]}};
-  end
+  always_ff @(posedge clk_prepare_first)
+    program_parity <= {SLOTS{header_row[0]}};
 
   // Each slot maps both of its candidate columns and the row parity picks
   // one at the end, so the parity copies drive only the last multiplexer.
-  always_ff @(posedge clk) begin
-    if (preparing_second) begin
-      for (int e = 0; e < SLOTS; e++) begin
-        automatic int k = e / 5;
-        automatic logic [2:0] even_column = EVEN_COLUMNS[e];
-        automatic logic [2:0] odd_column = ODD_COLUMNS[e];
-        automatic logic [1:0] even_bank = word_bank(next_pages[k], even_column);
-        automatic logic [1:0] odd_bank = word_bank(next_pages[k], odd_column);
-        automatic logic [5:0] even_address = word_address(next_pages[k], even_column);
-        automatic logic [5:0] odd_address = word_address(next_pages[k], odd_column);
-        automatic logic [5:0] even_shift = next_shifts[6 * (5 * k + int'(even_column)) +: 6];
-        automatic logic [5:0] odd_shift = next_shifts[6 * (5 * k + int'(odd_column)) +: 6];
-        program_zero[e] <= next_zero[k];
-        program_bank[e] <= program_parity[e] ? odd_bank : even_bank;
-        program_address[e] <= program_parity[e] ? odd_address : even_address;
-        program_shift[e] <= program_parity[e] ? odd_shift : even_shift;
-      end
+  always_ff @(posedge clk_prepare_second) begin
+    for (int e = 0; e < SLOTS; e++) begin
+      automatic int k = e / 5;
+      automatic logic [2:0] even_column = EVEN_COLUMNS[e];
+      automatic logic [2:0] odd_column = ODD_COLUMNS[e];
+      automatic logic [1:0] even_bank = word_bank(next_pages[k], even_column);
+      automatic logic [1:0] odd_bank = word_bank(next_pages[k], odd_column);
+      automatic logic [5:0] even_address = word_address(next_pages[k], even_column);
+      automatic logic [5:0] odd_address = word_address(next_pages[k], odd_column);
+      automatic logic [5:0] even_shift = next_shifts[6 * (5 * k + int'(even_column)) +: 6];
+      automatic logic [5:0] odd_shift = next_shifts[6 * (5 * k + int'(odd_column)) +: 6];
+      program_zero[e] <= next_zero[k];
+      program_bank[e] <= program_parity[e] ? odd_bank : even_bank;
+      program_address[e] <= program_parity[e] ? odd_address : even_address;
+      program_shift[e] <= program_parity[e] ? odd_shift : even_shift;
     end
   end
 
@@ -375,11 +391,9 @@ module twister_scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (preparing_first) begin
-      stage_record <= header_record;
-      stage_pass <= header_pass;
-    end
+  always_ff @(posedge clk_prepare_first) begin
+    stage_record <= header_record;
+    stage_pass <= header_pass;
   end
 
   // BOUNDARY
@@ -420,21 +434,29 @@ module twister_scheduler
   end
 
   // The current layer follows the prepared one until it starts, so the
-  // start itself loads none of these registers.
-  always_ff @(posedge clk) begin
-    if (!running) begin
-      current_first <= next_first;
-      current_final <= next_final;
-      current_retiring <= next_retiring;
-      current_pass <= next_pass;
-      current_row_parity <= next_row[0];
-      current_offset <= next_offset;
-      current_record <= next_record;
-      current_zero <= program_zero;
-      current_bank <= program_bank;
-      current_address <= program_address;
-      current_shift <= program_shift;
-    end
+  // start itself loads none of these registers, and they clock only while
+  // no layer runs.
+  logic clk_current;
+
+  twister_clock_gate u_clock_gate_current (
+    .clk         (clk),
+    .enable      (!running),
+    .test_enable (scan_en),
+    .clk_gated   (clk_current)
+  );
+
+  always_ff @(posedge clk_current) begin
+    current_first <= next_first;
+    current_final <= next_final;
+    current_retiring <= next_retiring;
+    current_pass <= next_pass;
+    current_row_parity <= next_row[0];
+    current_offset <= next_offset;
+    current_record <= next_record;
+    current_zero <= program_zero;
+    current_bank <= program_bank;
+    current_address <= program_address;
+    current_shift <= program_shift;
   end
 
   // The next boundary fits the row parity opposite to the layer that will
@@ -562,12 +584,20 @@ module twister_scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ingress_accept) begin
-      ingress_word <= word_data;
-      ingress_chain <= word_chain;
-      ingress_column <= word_column;
-    end
+  // The held word clocks only when a word is accepted.
+  logic clk_ingress;
+
+  twister_clock_gate u_clock_gate_ingress (
+    .clk         (clk),
+    .enable      (ingress_accept),
+    .test_enable (scan_en),
+    .clk_gated   (clk_ingress)
+  );
+
+  always_ff @(posedge clk_ingress) begin
+    ingress_word <= word_data;
+    ingress_chain <= word_chain;
+    ingress_column <= word_column;
   end
 
   always_ff @(posedge clk) begin
@@ -772,6 +802,7 @@ module twister_scheduler
   twister_retire_queue u_retire_queue (
     .clk          (clk),
     .reset        (reset),
+    .scan_en      (scan_en),
     .push         (retire_push),
     .push_chain   (next_chain),
     .push_row     (next_row),
