@@ -322,6 +322,7 @@ module twister
   twister_egress u_egress (
     .clk                (clk),
     .reset              (reset_centre),
+    .scan_en            (scan_en),
     .port_enable        (egress_enable),
     .out_valid          (out_valid),
     .out_ready          (out_ready),

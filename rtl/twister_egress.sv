@@ -2,6 +2,7 @@
 module twister_egress (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         port_enable,
 
   // OUTPUT PORT
@@ -179,20 +180,39 @@ module twister_egress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (egress_word_valid) begin
-      capture_p0 <= signs_p0;
-      capture_p1 <= signs_p1;
-    end
+  logic clk_capture;
+
+  twister_clock_gate u_clock_gate_capture (
+    .clk         (clk),
+    .enable      (egress_word_valid),
+    .test_enable (scan_en),
+    .clk_gated   (clk_capture)
+  );
+
+  always_ff @(posedge clk_capture) begin
+    capture_p0 <= signs_p0;
+    capture_p1 <= signs_p1;
   end
 
   // HARD DECISIONS
+  // Each column of the position has a clock gate of its own.
   logic [3:0][63:0] decided;
 
-  always_ff @(posedge clk) begin
-    if (capture_valid) begin
-      decided[return_column] <= capture_pair ? capture_p1 : capture_p0;
-    end
+  for (genvar k = 0; k < 4; k++) begin : column
+    logic        clk_decided;
+    logic [63:0] bits;
+
+    twister_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (capture_valid && return_column == 2'(k)),
+      .test_enable (scan_en),
+      .clk_gated   (clk_decided)
+    );
+
+    always_ff @(posedge clk_decided)
+      bits <= capture_pair ? capture_p1 : capture_p0;
+
+    assign decided[k] = bits;
   end
 
   always_ff @(posedge clk) begin
@@ -306,8 +326,18 @@ module twister_egress (
   logic [2:0]   send_chain;
   logic         send_type;
   logic         skid_ready;
+  logic         send_load;
+  logic         clk_send;
 
   assign send_accept = send_active && skid_ready;
+  assign send_load = choose_reset || choose_error || choose_descriptor || send_accept;
+
+  twister_clock_gate u_clock_gate_send (
+    .clk         (clk),
+    .enable      (send_load),
+    .test_enable (scan_en),
+    .clk_gated   (clk_send)
+  );
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -317,7 +347,8 @@ module twister_egress (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The gate opens only for a choice or an accepted beat, so the last branch is an accepted beat.
+  always_ff @(posedge clk_send) begin
     if (choose_reset) begin
       send_left <= 5'd2;
       send_chain <= 3'd0;
@@ -338,7 +369,7 @@ module twister_egress (
       send_chain <= descriptor_chain;
       send_type <= 1'b0;
       send_bits <= {decided, descriptor_index};
-    end else if (send_accept) begin
+    end else begin
       send_left <= send_left - 5'd1;
       send_bits <= {16'd0, send_bits[271:16]};
     end
