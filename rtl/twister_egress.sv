@@ -73,6 +73,7 @@ module twister_egress (
   ) u_descriptor_queue (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .push(descriptor_push),
     .push_data({retire_kind, retire_chain, retire_index, retire_page}),
     .pop(descriptor_pop),
@@ -115,6 +116,7 @@ module twister_egress (
   ) u_count_queue (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .push(count_valid),
     .push_data(count_value),
     .pop(count_pop),

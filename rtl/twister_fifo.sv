@@ -6,6 +6,7 @@ module twister_fifo #(
 ) (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   scan_en,
   input  logic                   push,
   input  logic [WIDTH-1:0]       push_data,
   input  logic                   pop,
@@ -42,6 +43,17 @@ module twister_fifo #(
     end
   end
 
+  // CLOCK GATE
+  // The entries load only on a push or a pop, and none of them is reset.
+  logic clk_entry;
+
+  twister_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (push | pop_taken),
+    .test_enable (scan_en),
+    .clk_gated   (clk_entry)
+  );
+
   // ENTRIES
   // On a pop every entry moves one place toward the head, so a push lands one
   // place lower than it would without the pop.
@@ -54,7 +66,7 @@ module twister_fifo #(
       assign behind = entry[k];
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_entry) begin
       if (pop_taken) begin
         if (push && k == int'(count) - 1) begin
           entry[k] <= push_data;

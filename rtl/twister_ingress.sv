@@ -669,6 +669,7 @@ module twister_ingress (
   ) u_error_queue (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .push(report_valid),
     .push_data({report_chain, report_code, report_index}),
     .pop(error_pop),
