@@ -551,14 +551,27 @@ module twister_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      assembly <= '0;
-    end else if (write_push) begin
-      assembly <= '0;
-    end else if (write_valid) begin
-      assembly[write_slot] <= write_data;
+  // Each slot of the assembly register has a clock gate of its own, which
+  // opens for a beat into the slot, a push or reset.
+  for (genvar k = 0; k < 8; k++) begin : assembly_slot
+    logic        clk_slot;
+    logic [39:0] beat;
+
+    twister_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      ((write_valid && write_slot == 3'(k)) | write_push | reset),
+      .test_enable (scan_en),
+      .clk_gated   (clk_slot)
+    );
+
+    always_ff @(posedge clk_slot) begin
+      if (reset || write_push)
+        beat <= '0;
+      else
+        beat <= write_data;
     end
+
+    assign assembly[k] = beat;
   end
 
   // WORD QUEUE
