@@ -73,6 +73,7 @@ module twister
   twister_ingress u_ingress (
     .clk            (clk),
     .reset          (reset_centre),
+    .scan_en        (scan_en),
     .port_enable    (ingress_enable),
     .in_valid       (in_valid),
     .in_ready       (in_ready),
@@ -146,6 +147,7 @@ module twister
   ) u_scheduler (
     .clk                    (clk),
     .reset                  (reset_centre),
+    .scan_en                (scan_en),
     .shadow_config          (shadow_config),
     .chain_open             (chain_open),
     .chain_active           (chain_active),
@@ -320,6 +322,7 @@ module twister
   twister_egress u_egress (
     .clk                (clk),
     .reset              (reset_centre),
+    .scan_en            (scan_en),
     .port_enable        (egress_enable),
     .out_valid          (out_valid),
     .out_ready          (out_ready),
