@@ -101,6 +101,22 @@ foreach strip $strips {
   puts [format "BLOCKAGE %9.3f %9.3f %9.3f %9.3f" $x0 $stack_top $x1 $north]
 }
 
+# CHANNELS
+# Each pair's channel, between its two banks and as tall as the stacks, is kept for the SRAM hold buffers. Both
+# banks' pins face it, so cells placed in it leave no room at its mouths for the words that cross the stacks:
+# in the first runs with the slot-gated v2c store the placer filled the east channel with 600 to 700 cells
+# and the global route overflowed at bank 2's east edge. Soft blockages keep the global placer out, while
+# the hold buffers and legalizing may still use the channels.
+set channels [list \
+  [list [expr {$bank0_x + $bank_width}] $bank1_x] \
+  [list [expr {$bank2_x + $bank_width}] $bank3_x]]
+foreach channel_box $channels {
+  lassign $channel_box x0 x1
+  set blockage [odb::dbBlockage_create $block [to_dbu $x0] [to_dbu $south] [to_dbu $x1] [to_dbu $stack_top]]
+  $blockage setSoft
+  puts [format "BLOCKAGE %9.3f %9.3f %9.3f %9.3f" $x0 $south $x1 $stack_top]
+}
+
 check_macros
 
 save_stage 2_macros
