@@ -105,8 +105,9 @@ and each fix is now part of *Twister-LDPC specification* and
        so a stale valid bit can fire a write-back into a page that has been
        given to a new position.
      - The port enables come from the stage before the last. A reset status
-       packet is the first output after every reset. Every clock gate is
-       enabled while reset is asserted.
+       packet is the first output after every reset. Every clock gate in
+       front of registers with a synchronous reset is enabled while reset is
+       asserted.
      - Bench run reset, with an access in the first cycle after rst_n is
        released, and the one-cycle reset runs on the short and offsets cases.
        Passing. An earlier one-cycle reset run found a bank read register

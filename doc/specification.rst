@@ -249,11 +249,44 @@ west check store       fakeram_256x128  u_datapath.u_check_store.u_sram_west.u_m
 east check store       fakeram_256x128  u_datapath.u_check_store.u_sram_east.u_macro   lanes 35 to 63
 =====================  ===============  =============================================  ======================
 
-At 64 lanes the design has 44 clock gates. Each is a ``twister_clock_gate``
+At 64 lanes the design has 107 clock gates. Each is a ``twister_clock_gate``
 around the kit's ICGx1_ASAP7_75t_R with scan_en on its test pin. There is one
 for the datapath's centre registers, two in each of the nine lane groups, one
-for each of the 13 words of the staging buffer and three in each bank. Every
-gate is enabled while reset is asserted.
+for each of the 13 words of the staging buffer and three in each bank. The
+ingress, scheduler and egress have 63 more, one for each group of control
+registers that loads only on a valid, a slot or a command. A gated register
+loads in every cycle in which its gate is open, so it behaves as it would with
+the same enable on an ungated clock. Every gate in front of registers with a
+synchronous reset is enabled while reset is asserted. The other gates hold
+registers that reset does not clear, and stay closed then.
+
+=====================================================  =====  ==================================================
+registers                                              gates  enable
+=====================================================  =====  ==================================================
+``u_ingress`` shadow configuration of a chain          6      the chain's configuration commit
+``u_ingress`` configuration beats 0 and 1              2      that beat of a configuration in the decode stage
+``u_ingress`` position counter of a chain              6      the chain's position start, or reset
+``u_ingress`` assembly slot                            8      a beat into the slot, a word push, or reset
+``u_ingress`` word queue head and tail                 2      head load, tail load
+``u_ingress.u_error_queue`` entries                    1      push or taken pop
+``u_scheduler`` held ingress word                      1      word accepted
+``u_scheduler`` next layer and staging request         1      header cycle
+``u_scheduler`` layer program                          1      cycle after the header cycle
+``u_scheduler`` current layer                          1      no layer running
+chain working configuration                            6      position start of an idle block
+chain page table and position counts                   6      position start, position loaded, end of chain,
+                                                              block finish, or reset
+chain layer sequence and sweep count                   6      advance, skip, block finish, or reset
+free list owners                                       1      owner write
+free list bitmap                                       1      allocation, release, or reset
+retirement queue entry                                 4      push into the entry
+retirement descriptor                                  1      position or status send
+retirement queue's current layer                       1      status send
+``u_egress`` packet sender                             1      packet choice or accepted beat
+``u_egress`` hard decisions of a column                4      returned word of the column
+``u_egress`` returned signs                            1      returned word
+``u_egress`` descriptor and count queue entries        2      push or taken pop
+=====================================================  =====  ==================================================
 
 
 Pipeline
@@ -712,9 +745,10 @@ stage  register                              drives
   out_valid fall in the same cycle as the regions enter reset, stay 0 in every
   cycle in which any logic is in reset, and nothing is accepted or sent then.
 * The tree is three stages deep, within the four that the interface allows.
-* Every clock gate is enabled while reset is asserted, so gated registers see
-  their synchronous reset. Otherwise a stale valid bit behind a closed gate
-  could fire a write-back into a page that has been given to a new position.
+* Every clock gate in front of registers with a synchronous reset is enabled
+  while reset is asserted, so those registers see their reset. Otherwise a
+  stale valid bit behind a closed gate could fire a write-back into a page
+  that has been given to a new position.
 * Reset clears the chains, configurations, page tables, free list and queues,
   and the banks' read registers. The SRAMs keep undefined contents, which are
   never read before they are written.
