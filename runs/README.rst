@@ -26,6 +26,7 @@ route-7   First routed pass     GDS                 +20.9     0         +6.8    
 route-8   Second routed pass    GDS                 +72.4     0         +8.5        0 (406)   0         69,838       47.65%
 route-9   Second routed pass    GDS                 +61.2     0         +7.3        0 (345)   0         69,838       47.96%
 route-10  Third routed pass     GDS                 +78.8     0         +8.7        0 (401)   0         69,838       47.08%
+gates-1   Control clock gates   GDS                 +60.0     0         +4.1        0 (1082)  0         69,838       46.60%
 ========  ====================  ==================  ========  ========  ==========  ========  ========  ===========  ============
 
 ``place-1`` ran on an older working copy of the RTL than the other runs. The faults that the flow must stop
@@ -41,6 +42,9 @@ by unit (registers by unit, other logic grey, clock tree white, hold buffers red
 the signal pins. The whole sign-off ran on ``route-9`` and then on ``route-10``, whose run wrote ``signoff.csv``.
 The further DRC draws on ``route-10`` stand in their own record (DRC draws), and the release run from a clean
 checkout in its own (Release 1.0).
+
+``gates-1`` is the layout of the control registers' clock gates, chosen from the enables counted in the
+workload run, with sign-off's power and slack checks run on it (Control clock gates).
 
 The mutants that survived sign-off's mutant check, in its first draw and in a second with seed 1, stand in
 their own record (Mutant survivors), with why no bench case can catch them, the bench case that now catches
