@@ -21,6 +21,12 @@ sdc = ["constraints/shift.sdc"]
 [power]
 workload = "test=workload"
 
+# Release 1.1's power target: the workload's power at TT, the SRAMs' added IR figures included, is at most
+# 125.0 mW (release 1.0: 143.5 mW).
+[[goal]]
+figure = "power_mw"
+max = 125.0
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
