@@ -318,6 +318,16 @@ E25         write edge at the macro                           bank macro
 * Each lane keeps the 15 v2c values of a layer from E4 + e to E19 + e, and
   edge e's Pout leaves the lane at E19 + e, so every slot meets its write
   edge 25 cycles after its read edge.
+* The v2c store has one entry for each slot. Entry e takes the v2c of slot e
+  on slot e's edge only, through a clock gate that the group's lanes share,
+  so each entry's clock runs once a layer. The layer result loads on slot 14
+  and shares that slot's gate. The drain reads entry e at E19 + e through a
+  one-hot AND-OR of the group's drain count. Since a layer's 15 slots come on
+  15 edges in a row and the next layer's slot 0 comes 15 edges or more after
+  this layer's, slot e of the next layer overwrites entry e on the drain's
+  edge at the earliest, after the drain has read it. Release 1.0 kept the
+  values in a 15-stage delay line that moved every value on every edge: 6,720
+  flops at 2.0 uW each on the workload (run record *Power recovery*).
 * The scheduler registers each bank command once and the bank registers it
   again in the bank, so the scheduler decides a layer's start two cycles
   before slot 0 reaches the macro.

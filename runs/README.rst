@@ -27,6 +27,11 @@ route-8   Second routed pass    GDS                 +72.4     0         +8.5    
 route-9   Second routed pass    GDS                 +61.2     0         +7.3        0 (345)   0         69,838       47.96%
 route-10  Third routed pass     GDS                 +78.8     0         +8.7        0 (401)   0         69,838       47.08%
 gates-1   Control clock gates   GDS                 +60.0     0         +4.1        0 (1082)  0         69,838       46.60%
+lane-1    Power recovery        global route        -61.8     -455.1    +9.9        1 (3420)  not run   69,838       not measured
+lane-2    Power recovery        global route        -78.7     -5,352.4  +10.3       0 (1714)  not run   69,838       not measured
+lane-3    Power recovery        repair              -140.2    -29,390   not run     not run   not run   69,838       not measured
+int-1     Power recovery        global route        -172.7    -8,106.0  +4.3        1 (2128)  not run   69,838       not measured
+route-11  Power recovery        GDS                 +40.3     0         +7.7        0 (882)   0         69,838       47.02%
 ========  ====================  ==================  ========  ========  ==========  ========  ========  ===========  ============
 
 ``place-1`` ran on an older working copy of the RTL than the other runs. The faults that the flow must stop
@@ -42,6 +47,10 @@ by unit (registers by unit, other logic grey, clock tree white, hold buffers red
 the signal pins. The whole sign-off ran on ``route-9`` and then on ``route-10``, whose run wrote ``signoff.csv``.
 The further DRC draws on ``route-10`` stand in their own record (DRC draws), and the release run from a clean
 checkout in its own (Release 1.0).
+
+``lane-1`` to ``lane-3``, ``int-1`` and ``route-11`` are the layouts of release 1.1's power recovery, with
+the slot-gated v2c store, the control gates and the channel blockages (Power recovery). ``route-11`` is release
+1.1's layout.
 
 ``gates-1`` is the layout of the control registers' clock gates, chosen from the enables counted in the
 workload run, with sign-off's power and slack checks run on it (Control clock gates).
