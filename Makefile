@@ -401,13 +401,20 @@ bench32:
 # DIRECTED RUNS
 # Cases that sign-off's bench has no room for: a block handed over to the next one on the same chain with
 # new shifts, and a row updated twice in a row with one, two and three chains active.
+# The malformed case also runs in six passes, with the chains moved by one after each, so that its short and
+# long packets in an active chain reach every chain's position counter. Only their error packets carry that
+# count, and sign-off's run sends them to chain 1 alone.
 DIRECTED_DIR = build/directed
 DIRECTED_TESTS = handover handover_busy staging_one staging_two staging_three
+DIRECTED_MOVED_TESTS = malformed
+DIRECTED_MOVED_PASSES = 6
 
 directed:
 	@echo "== directed runs"
 	$(call build_bench,$(DIRECTED_DIR),$(BENCH_CHECKS))
 	$(call run_bench,$(DIRECTED_DIR),$(DIRECTED_TESTS),)
+	@echo "== directed runs on chains moved by one each pass, $(DIRECTED_MOVED_PASSES) passes"
+	$(call run_bench,$(DIRECTED_DIR),$(DIRECTED_MOVED_TESTS),+passes=$(DIRECTED_MOVED_PASSES))
 
 # STORE CHECK
 # Sign-off's twelve runs with the bench checks bound. Each run must end in BENCH PASS, and in each run that
