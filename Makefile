@@ -401,12 +401,13 @@ bench32:
 # DIRECTED RUNS
 # Cases that sign-off's bench has no room for: a block handed over to the next one on the same chain with
 # new shifts, and a row updated twice in a row with one, two and three chains active.
-# The malformed case also runs in six passes, with the chains moved by one after each, so that its short and
-# long packets in an active chain reach every chain's position counter. Only their error packets carry that
-# count, and sign-off's run sends them to chain 1 alone.
+# The malformed and restart cases also run in six passes, with the chains moved by one after each, so that
+# what sign-off's runs do on one chain reaches every chain. Malformed sends its short and long packets in an
+# active chain to chain 1 alone, and only their error packets carry a chain's position count. In restart only
+# chain 0 skips a row past the end of a short block to a row that then runs.
 DIRECTED_DIR = build/directed
 DIRECTED_TESTS = handover handover_busy staging_one staging_two staging_three
-DIRECTED_MOVED_TESTS = malformed
+DIRECTED_MOVED_TESTS = malformed restart
 DIRECTED_MOVED_PASSES = 6
 
 directed:
