@@ -27,6 +27,7 @@ route-8   Second routed pass    GDS                 +72.4     0         +8.5    
 route-9   Second routed pass    GDS                 +61.2     0         +7.3        0 (345)   0         69,838       47.96%
 route-10  Third routed pass     GDS                 +78.8     0         +8.7        0 (401)   0         69,838       47.08%
 gates-1   Control clock gates   GDS                 +60.0     0         +4.1        0 (1082)  0         69,838       46.60%
+place-4   Function checks       detailed placement  +69.0     0         +10.1       not run   not run   69,838       45.28%
 ========  ====================  ==================  ========  ========  ==========  ========  ========  ===========  ============
 
 ``place-1`` ran on an older working copy of the RTL than the other runs. The faults that the flow must stop
@@ -49,3 +50,9 @@ workload run, with sign-off's power and slack checks run on it (Control clock ga
 The mutants that survived sign-off's mutant check, in its first draw and in a second with seed 1, stand in
 their own record (Mutant survivors), with why no bench case can catch them, the bench case that now catches
 one, and the one that stays open.
+
+``place-4`` is the placement of commit acf7cac, with the slot-gated v2c store and the control clock gates,
+on which the equivalence, scan shift and reset checks ran. Its record (Function checks) also holds the
+function checks of that RTL: sign-off's lock, design, bench, coverage and mutant checks, a second mutant
+draw with seed 2, the directed, store, 32-lane and random-start runs, each survivor, and the two directed
+runs in six passes that catch one survivor and a mutant drawn on a copy. The floorplan check fails on ``place-4``.
