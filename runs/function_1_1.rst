@@ -122,8 +122,8 @@ seed 2, control logic              16 of 20                              16 of 2
 mutant check alone, first draw     115 s                                 450 s
 =================================  ====================================  ====================================
 
-The first draw over all modules is exactly at its bar on acf7cac. The store's form, not a weaker bench,
-takes it there: mutant 11 is the one that release 1.0's run proved equivalent. Writing the store as
+The first draw over all modules meets its bar on acf7cac with no survivor to spare. The store's form, not a
+weaker bench, takes it there: mutant 11 is the one that release 1.0's run proved equivalent. Writing the store as
 registers is a change of the RTL's form only, and it is not made here.
 
 Survivors
