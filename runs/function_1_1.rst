@@ -97,6 +97,11 @@ was 46.84% at ``place-3``, on release 1.0's RTL, and is 45.28% here, with 16,185
 item is a function fault, and neither the check nor the flow is changed here. The step fails in continuous
 integration until one of them changes.
 
+Commit 3073e4b changes the check. The specification's band of 46% to 50% is the routed layout's, which the
+area check holds at sign-off (``route-11``: 47.02%), so the placed design is now held to 50% at most, with its
+figure printed, and the check expects the four soft blockages. On the placement of ``route-11`` it passed every
+item, with 45.28% placed; with the bound set to 45% it failed on utilization.
+
 Sign-off's mutant check
 -----------------------
 
