@@ -209,6 +209,34 @@ module twister_lane_group #(
     );
   end
 
+  // CHECKS
+  // The v2c store relies on a layer's 15 slots reaching E3 on 15 group clock edges in a row, slot 0 first,
+  // and on no slot 0 while a layer is still in progress, unless a reset cuts it off. Checks start once reset has been seen on two edges in
+  // a row, as state before it is arbitrary. The flags start clear in simulation from any start state; nothing
+  // in the logic reads them, so synthesis drops them.
+  logic       reset_seen = 1'b0;
+  logic       checking = 1'b0;
+  logic       last_valid = 1'b0;
+  logic [3:0] last_slot = 4'd0;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= reset;
+    if (reset && reset_seen)
+      checking <= 1'b1;
+  end
+
+  // A reset may cut a layer off, so the slot seen on a reset edge is not carried to the next one.
+  always_ff @(posedge clk_group) begin
+    last_valid <= valid_e3 && !reset;
+    last_slot <= slot_e3;
+    if (checking && !reset) begin
+      assert (!(valid_e3 && slot_e3 != 4'd0) || (last_valid && last_slot == slot_e3 - 4'd1))
+        else $error("slot %0d at E3 without slot %0d on the edge before", slot_e3, slot_e3 - 4'd1);
+      assert (!(last_valid && last_slot != 4'd14) || (valid_e3 && slot_e3 == last_slot + 4'd1))
+        else $error("layer broken off after slot %0d", last_slot);
+    end
+  end
+
   // PARITY COUNT
   logic [3:0] parity_sum;
 
