@@ -377,3 +377,75 @@ covers each (run record *Directed runs*).
        every beat equal to the model's across the index fields' wrap from
        65,535 to 0. Copies taking the slot or the known zeros from the 16-bit
        row failed it at the wrap.
+
+
+Review of release 1.1's power changes
+=====================================
+
+Release 1.1 writes each lane's v2c store by slot behind a clock gate per slot,
+in place of a 15-stage delay line, and puts 63 clock gates in front of control
+registers of the scheduler, ingress and egress (run record *Power recovery*).
+These changes had a review on the same terms: a reviewer with no part in them,
+the requirements, the specification, the interface and the RTL at commit
+3c96e70, release 1.0's RTL beside them, and the layout ``route-11``. It found
+no functional fault, and three faults in the specification's text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - minor
+     - The specification gave 107 clock gates and two in each lane group, and
+       left out the 135 store gates. The RTL and the netlist of ``route-11``
+       have 242: one centre gate, 17 in each of the nine lane groups, 13
+       staging-word gates, 12 bank gates and the 63 control gates (151 at 32
+       lanes).
+     - The Units section now gives 242 gates, 17 in each lane group, and the
+       store gates' enable.
+     - Text only.
+   * - P2
+     - minor
+     - The specification said that the gates in front of registers that reset
+       does not clear stay closed in reset. In a four-state run of the RTL the
+       packet sender's gate and the current layer's gate opened in the second
+       reset cycle, as reset cleared the sender and the running layer, and the
+       record, bank hold, bank write and staging-word gates take reset into
+       their enables. An assertion written from the sentence would fail in
+       every reset. No function depends on it.
+     - The rule now says that gates in front of registers with a synchronous
+       reset are open in every reset cycle and the others follow their
+       enables, and names those that open in reset.
+     - Text only. The four-state reset check passes either way.
+   * - P3
+     - minor
+     - The new pipeline text said that release 1.0's delay line moved every
+       value on every edge. It ran on the lane group's clock, which shuts 17
+       cycles after the group's last slot. The 13.6 mW figure is the
+       workload's, in which that clock runs most of the time, so it stands.
+     - The text now says every edge of the group clock, which runs while a
+       layer is in the lanes.
+     - Text only.
+
+The review worked these cases and found them sound: no slot gap inside a layer
+and no two layers closer than 15 edges in one group (the scheduler starts a
+layer only when none runs); the store entry rewritten on the very edge at which
+the drain reads it, with +55.1 ps of hold at FF on ``route-11``; the group
+gate, which stays open through the drain of slot 14; a reset or a one-cycle
+reset in the middle of a layer or a drain; the two-pass mode at 32 lanes;
+backpressure, restart and block hand-over; a four-state start; scan shift and
+capture; the reset of gated registers; each control gate's enable against
+release 1.0's; and the gate enables' timing on ``route-11`` (+132.0 ps of setup
+and +77.2 ps of hold at worst). It also noted that nothing in the RTL checked
+that a layer's slots reach the lanes on edges in a row. The lane group now
+asserts it: each slot but the first follows the slot before on the edge before,
+and no layer breaks off before slot 14 unless a reset cuts it off. Sign-off's
+twelve runs, the store check, the directed runs and the 36 runs from random
+starts pass with the assertions on; copies with either condition off by one
+slot failed the store check's runs at once. The synthesized netlist is equal
+byte for byte to that of ``route-11``.

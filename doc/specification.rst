@@ -208,7 +208,7 @@ mapping.
    * - lane groups
      - twister_lane_group
      - u_datapath.group[g].u_group, g = 0 to 8
-     - control copy, distribution register, two clock gates
+     - control copy, distribution register, 17 clock gates
    * - check-node lanes
      - twister_lane
      - u_datapath.group[g].u_group.lane[n].u_lane
@@ -249,16 +249,22 @@ west check store       fakeram_256x128  u_datapath.u_check_store.u_sram_west.u_m
 east check store       fakeram_256x128  u_datapath.u_check_store.u_sram_east.u_macro   lanes 35 to 63
 =====================  ===============  =============================================  ======================
 
-At 64 lanes the design has 107 clock gates. Each is a ``twister_clock_gate``
-around the kit's ICGx1_ASAP7_75t_R with scan_en on its test pin. There is one
-for the datapath's centre registers, two in each of the nine lane groups, one
-for each of the 13 words of the staging buffer and three in each bank. The
-ingress, scheduler and egress have 63 more, one for each group of control
-registers that loads only on a valid, a slot or a command. A gated register
-loads in every cycle in which its gate is open, so it behaves as it would with
-the same enable on an ungated clock. Every gate in front of registers with a
-synchronous reset is enabled while reset is asserted. The other gates hold
-registers that reset does not clear, and stay closed then.
+At 64 lanes the design has 242 clock gates (151 at 32 lanes). Each is a
+``twister_clock_gate`` around the kit's ICGx1_ASAP7_75t_R with scan_en on its
+test pin. There is one for the datapath's centre registers, 17 in each of the
+nine lane groups, one for each of the 13 words of the staging buffer and three
+in each bank. A lane group's gates are its group gate, its record gate and one
+gate for each slot of its lanes' v2c stores, open when a slot is valid at E3
+and has that slot's number; the slot-14 gate also clocks the lanes' layer
+results. The ingress, scheduler and egress have 63 more, one for each group of
+control registers that loads only on a valid, a slot or a command. A gated
+register loads in every cycle in which its gate is open, so it behaves as it
+would with the same enable on an ungated clock. Every gate in front of
+registers with a synchronous reset is open in every reset cycle. The other
+gates follow their enables in reset: the packet sender's and the current
+layer's open as reset clears the sender and the running layer, the record,
+bank hold, bank write and staging-word gates take reset into their enables on
+purpose, and the v2c store gates shut once reset has cleared the valid at E3.
 
 =====================================================  =====  ==================================================
 registers                                              gates  enable
@@ -326,8 +332,9 @@ E25         write edge at the macro                           bank macro
   15 edges in a row and the next layer's slot 0 comes 15 edges or more after
   this layer's, slot e of the next layer overwrites entry e on the drain's
   edge at the earliest, after the drain has read it. Release 1.0 kept the
-  values in a 15-stage delay line that moved every value on every edge: 6,720
-  flops at 2.0 uW each on the workload (run record *Power recovery*).
+  values in a 15-stage delay line that moved every value on every edge of the
+  group clock, which runs while a layer is in the lanes: 6,720 flops at
+  2.0 uW each on the workload (run record *Power recovery*).
 * The scheduler registers each bank command once and the bank registers it
   again in the bank, so the scheduler decides a layer's start two cycles
   before slot 0 reaches the macro.
