@@ -41,9 +41,9 @@ on were made once on copies of ``place-3`` (Flow failure checks). The WNS and ho
 count and run time. The clock tree's trials on the placed design are in their own record (Clock
 tree).
 
-``layout.png`` shows ``route-10``: the placement density over the die after routing and fill, with the bank
+``layout.png`` shows ``route-11``: the placement density over the die after routing and fill, with the bank
 stacks at both ends and the check stores inside them. ``block.png``, drawn by ``make block-picture``
-(``scripts/block_picture.py``) from the DEF of ``route-10``, shows the block itself: the SRAMs, the cells coloured
+(``scripts/block_picture.py``) from the DEF of ``route-11``, shows the block itself: the SRAMs, the cells coloured
 by unit (registers by unit, other logic grey, clock tree white, hold buffers red), the M8 and M9 supply straps and
 the signal pins. The whole sign-off ran on ``route-9`` and then on ``route-10``, whose run wrote ``signoff.csv``.
 The further DRC draws on ``route-10`` stand in their own record (DRC draws), and the release run from a clean
