@@ -235,6 +235,53 @@ sram-hold-check:
 	  SRAM_HOLD_SPEF=$(SRAM_HOLD_SPEF) SRAM_HOLD_MARGIN=$(SRAM_HOLD_MARGIN) SRAM_HOLD_OUT=$(CHECKS_DIR)/sram_hold.csv \
 	  sta -no_splash -exit -threads 2 scripts/sram_hold.tcl
 
+# POWER
+# A netlist is simulated on the testbench's workload or idle, and its activity gives the power at TT. The routed
+# block of the ECO round is the default; POWER_NETLIST, POWER_SPEF and POWER_DEF choose another, and make
+# power-placed takes the placed one with its wires estimated from the DEF and its clock ideal. A second run on
+# the same netlist reuses the simulator's build. Every step reads the simulation's copy of the netlist, so a flow
+# that rewrites it meanwhile is caught where the DEF or parasitics no longer match. The breakdown adds the SRAMs'
+# IR figures of the limits apart.
+.PHONY: power-workload power-idle power-placed
+POWER_NETLIST ?= $(BUILD_DIR)/eco.v
+POWER_SPEF ?= $(BUILD_DIR)/final_func.spef
+POWER_DEF ?=
+POWER_DIR ?= build/power/$(basename $(notdir $(POWER_NETLIST)))
+POWER_THREADS ?= 4
+
+# Without a built tree the clock is ideal and gets this slew, the mean at the register clock pins of route-10 at
+# TT, 26.2 ps.
+POWER_CLOCK_SLEW ?= 26
+
+define power_run
+	@echo "== power $(1) on $(POWER_NETLIST)"
+	@start=$$(date +%s); \
+	rm -f $(POWER_DIR)/$(1)/breakdown.txt; \
+	python3 scripts/power_sim.py --netlist $(POWER_NETLIST) --bench $(1) --build $(POWER_DIR)/$(1) \
+	  --threads $(POWER_THREADS) && \
+	python3 scripts/power_report.py --saif $(POWER_DIR)/$(1)/activity.saif --netlist $(POWER_DIR)/$(1)/netlist.v \
+	  --spef "$(POWER_SPEF)" --def "$(POWER_DEF)" --libs "$(TYPICAL_LIBS)" --macro-libs "$(MACRO_LIBS)" \
+	  --lefs "$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" --rc $(PLATFORM_DIR)/setRC.tcl \
+	  --clock-slew $(POWER_CLOCK_SLEW) --out $(POWER_DIR)/$(1)/power --threads $(POWER_THREADS) && \
+	python3 scripts/power_breakdown.py $(POWER_DIR)/$(1)/power/instances.tsv --netlist $(POWER_DIR)/$(1)/netlist.v \
+	  --clock-pins $(POWER_DIR)/$(1)/power/clock_pins.tsv --report $(POWER_DIR)/$(1)/power/power.rpt \
+	  --activity $(POWER_DIR)/$(1)/activity.saif > $(POWER_DIR)/$(1)/breakdown.txt; \
+	status=$$?; \
+	[ -f $(POWER_DIR)/$(1)/breakdown.txt ] && cat $(POWER_DIR)/$(1)/breakdown.txt; \
+	echo "power $(1) $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+endef
+
+power-workload:
+	$(call power_run,workload)
+
+power-idle:
+	$(call power_run,idle)
+
+power-placed:
+	@$(MAKE) --no-print-directory power-workload POWER_NETLIST=$(BUILD_DIR)/placed.v POWER_SPEF= \
+	  POWER_DEF=$(BUILD_DIR)/placed.def
+
 # SIGN-OFF
 # The whole sign-off run, then the project's own checks of what the command does not measure. The own checks
 # run whatever the verdict, and the target fails if either does. The views come first, since the model check
