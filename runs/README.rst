@@ -42,6 +42,9 @@ the signal pins. The whole sign-off ran on ``route-9`` and then on ``route-10``,
 The further DRC draws on ``route-10`` stand in their own record (DRC draws), and the release run from a clean
 checkout in its own (Release 1.0).
 
+The power of release 1.0 stands in its own record (Power of release 1.0): sign-off's 143.5 mW by group, unit and
+register group, the project's own power run beside it, the idle block and the registers' load rates.
+
 The mutants that survived sign-off's mutant check, in its first draw and in a second with seed 1, stand in
 their own record (Mutant survivors), with why no bench case can catch them, the bench case that now catches
 one, and the one that stays open.
