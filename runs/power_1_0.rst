@@ -185,7 +185,7 @@ OpenSTA on the routed block with its SPEF       6 min 39 s to 7 min 36 s
 OpenROAD on the placed block with its DEF       7 min 35 s
 Breakdown                                       25 s
 ``make power-workload``, netlist built before   9 min 30 s to 10 min 2 s
-``make power-idle``, netlist built before       7 min 4 s to 7 min 54 s
+``make power-idle``, netlist built before       7 min 4 s to 9 min 14 s
 ``make power-placed``, netlist built before     9 min 34 s
 ``make power-placed`` on a new netlist          about 22 min
 ==============================================  ============================
