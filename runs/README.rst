@@ -56,6 +56,9 @@ the slot-gated v2c store, the control gates and the channel blockages (Power rec
 ``gates-1`` is the layout of the control registers' clock gates, chosen from the enables counted in the
 workload run, with sign-off's power and slack checks run on it (Control clock gates).
 
+The power of release 1.0 stands in its own record (Power of release 1.0): sign-off's 143.5 mW by group, unit and
+register group, the project's own power run beside it, the idle block and the registers' load rates.
+
 The mutants that survived sign-off's mutant check, in its first draw and in a second with seed 1, stand in
 their own record (Mutant survivors), with why no bench case can catch them, the bench case that now catches
 one, and the one that stays open.
