@@ -3,7 +3,7 @@ Power recovery
 
 Release 1.0 (``route-10``) drew 143.5 mW at TT on the workload in sign-off's power check: 67.4 mW for the ten
 SRAMs (35.4 mW from their Liberty on the workload's activity and 32 mW that the locked limits add for the IR
-analysis) and 76.0 mW for the cells. The release's power record (*Release 1.0 power*) splits the cells' share.
+analysis) and 76.0 mW for the cells. The release's power record (*Power of release 1.0*) splits the cells' share.
 Two changes went in for release 1.1, each for a cause that record names, and one flow change that the first
 layouts with them needed. The runs below came from the Makefile; the sign-off figures from
 ``signoff run signoff/twister.toml --only power,slack,electrical,clocks`` on each layout, with an output folder
