@@ -114,11 +114,17 @@ module twister_lane (
   // the next 15 cycles. A layer's 15 slots come on 15 edges in a row, and the next layer's slot 0 comes 15 edges
   // or more after this layer's, so slot e of the next layer overwrites entry e on the drain's edge at the
   // earliest, after the drain has read it. That is the v2c of 15 edges before, as a 15-stage delay line gives.
+  // Each entry is a register of its own in its own block, so that every register has one clock and is not read
+  // as a memory with 15 write clocks.
   logic [6:0] v2c_store [0:DEPTH-1];
 
   for (genvar e = 0; e < DEPTH; e++) begin : store
+    logic [6:0] entry;
+
     always_ff @(posedge clk_store[e])
-      v2c_store[e] <= v2c;
+      entry <= v2c;
+
+    assign v2c_store[e] = entry;
   end
 
   // LAYER RESULT

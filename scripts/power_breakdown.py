@@ -143,7 +143,8 @@ def unit_of_name(name):
     match = re.match(r"^u_datapath\.group\[(\d+)\]\.", name)
     if match:
         group = int(match.group(1))
-        if ".u_lane.v2c_delay" in name:
+        # Release 1.0 kept the v2c values in a delay line, release 1.1 in one register a slot.
+        if ".u_lane.v2c_delay" in name or ".u_lane.store[" in name:
             return f"lane group {group}, v2c store"
         return f"lane group {group}"
     if name.startswith("u_datapath.u_rotate_read."):
