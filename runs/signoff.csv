@@ -1,15 +1,15 @@
 name,figure,value
 twister,bench_cycles,17943
 twister,bench_sustained_pct,97
-twister,cell_area_um2,17439.6
+twister,cell_area_um2,17397.4
 twister,core_area_um2,69837.7
 twister,die_area_um2,72918.4
 twister,excepted_endpoints,0
 twister,exceptions,1
-twister,hold_slack_ns,0.008453
+twister,hold_slack_ns,0.007733
 twister,period_ns,0.941
-twister,power_mw,143.466
-twister,setup_slack_ns,0.087417
-twister,synth_cells,88651
-twister,timed_endpoints,149476
-twister,wire_length_um,1.84666e+06
+twister,power_mw,120.99
+twister,setup_slack_ns,0.049159
+twister,synth_cells,76636
+twister,timed_endpoints,152426
+twister,wire_length_um,1.80851e+06
