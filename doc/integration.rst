@@ -5,20 +5,25 @@ Twister-LDPC integration notes
 These notes are for the owner of the array that holds eighty copies of the
 block, forty per carrier, side by side in rows. What is seen at the ports is
 given in *Twister-LDPC interface*, and the design itself in *Twister-LDPC
-specification*. The block is ``route-10``, the layout of commit 365337c,
-released as 1.0 at commit 2f46bb9. Every figure here comes from the release
-run, which built the block from a clean checkout and judged it with the
-sign-off command's release bars, and from the own checks run beside it
-(run record *Release 1.0*), unless another run is named. Its figures equal
-those of the whole sign-off run at cd610c8. The SRAMs have typical timing views only, so every figure that rests on
-them is an estimate.
+specification*. The block is ``route-11``, the layout of commit 2576011,
+which is release 1.1's design: the ports, pins, outline and function are
+release 1.0's, and the power on the workload is 121.0 mW at TT against 143.5
+(run record *Power recovery*). Every figure here comes from the whole
+sign-off run with ``--record`` at commit 2576011 and from the project's own
+checks on the same layout, unless another run is named. That run passed every
+check but rtl, which read the v2c store as a memory; commit 44b1283 writes
+each store entry as a register of its own, and its layout, ``route-12``, is
+still to be signed off and released. Until then release 1.0 (``route-10``,
+commit 2f46bb9) is the released block, buildable from its commit, with its
+figures in run record *Release 1.0*. The SRAMs have typical timing views only, so every figure that
+rests on them is an estimate.
 
 Outline and abutment
 ====================
 
 * The die is 594.864 x 122.580 um (72,918 um2) and the core 590.544 x
-  118.260 um, 2.16 um inside the die on every side. ``route-10`` fills
-  47.08% of the core with cells, taps and macros. A row of forty copies is
+  118.260 um, 2.16 um inside the die on every side. ``route-11`` fills
+  47.02% of the core with cells, taps and macros. A row of forty copies is
   23.795 mm wide.
 * The east and west edges carry no pins and abut the neighbouring copies
   directly. Along each of them lies a bank stack, two SRAMs of 33.25 x 46.8 um
@@ -59,9 +64,9 @@ Clock
   ======  ==========================  =============================
   Corner  Insertion, earliest-latest  Mean register arrival (ports)
   ======  ==========================  =============================
-  SS      207.0 to 269.0 ps           229.1 ps
-  TT      160.8 to 213.3 ps           176.6 ps
-  FF      135.0 to 184.6 ps           149.2 ps
+  SS      208.0 to 248.0 ps           229.9 ps
+  TT      159.7 to 194.1 ps           176.8 ps
+  FF      132.3 to 168.1 ps           148.8 ps
   ======  ==========================  =============================
 
   The mean register arrival is sign-off's, midway between early and late with
@@ -70,13 +75,15 @@ Clock
 * Port budgets count from the mean register arrival: inputs have 470 ps
   (rst_n 380 ps) and outputs 425 ps. The views' constraints name the
   register clock pin that lies nearest that mean at every corner,
-  ``u_bank_2.writeback_hold[442]$_DFF_P_/CLK``, as the reference of every
+  ``u_datapath.group[4].u_group.lane[4].u_lane.v2c_store[0][3]$_DFF_P_/CLK``,
+  a v2c store register behind its slot's clock gate, whose clock the timer
+  passes through the gate, as the reference of every
   port delay, so they stand without the sign-off command's helper that the
   project's own constraints source. ``make views-sdc-check`` times the routed
   block with both and compares every port's slack, in both modes at all three
-  corners; the largest difference was 1.11 ps.
-* Sign-off reads +87.4 ps of setup at SS and +8.5 ps of hold at FF. The SRAM
-  inputs hold at least 15.3 ps at FF, against the 10 ps that the
+  corners; the largest difference was 1.77 ps.
+* Sign-off reads +49.2 ps of setup at SS and +7.7 ps of hold at FF. The SRAM
+  inputs hold at least 18.0 ps at FF, against the 10 ps that the
   specification's clocking section asks there because the SRAM views are
   typical only.
 
@@ -90,9 +97,9 @@ flat top-level run should look again at these:
 * hold at the SRAM inputs at FF, whose margin rests on the typical-only views;
 * the port paths, whose budgets count from the block's mean register arrival
   and so depend on how the spine meets the clk pin;
-* the worst hold paths of the block, the scan hops at 8.5 ps at FF, the worst
-  from ``u_reset.reset_west_channel`` to the scan input of
-  ``u_scheduler.bank_egress_valid[2]``.
+* the worst hold paths of the block, at +7.7 ps at FF in both modes, which
+  are now port paths: ``in_data[13]`` and ``in_data[27]`` into the ingress's
+  skid register ``u_ingress.u_skid.skid_data``.
 
 Reset
 =====
@@ -119,20 +126,23 @@ Scan
   scan_out the value shifted in n cycles earlier, inverted when n is odd, so
   chains 1, 3, 5 and 7 invert. ``make scan-check`` flushes each chain and
   checks this.
-* Shift runs at 10 ns. Shift-mode hold at FF is +8.5 ps.
+* Shift runs at 10 ns. Shift-mode hold at FF is +7.7 ps.
 
 Power
 =====
 
 * VDD and VSS come in on the block's M8 and M9 straps, which are its supply
   pins.
-* Power on the workload run: 143.5 mW at TT, with the SRAMs at 3 mW
-  (64 x 256) and 4 mW (256 x 128) each, as the requirements give for IR
-  analysis.
-* Static IR drop from the block's pins: 1.45% on VDD and 1.38% on VSS, both
-  at the bank 2 SRAMs. The requirements' 3% per rail is shared between the
+* Power on the workload run: 121.0 mW at TT (release 1.0: 143.5 mW). Of it,
+  65.1 mW are the ten SRAMs: their Liberty's own figure on the workload's
+  activity, 33.1 mW, plus the 3 mW for each 64 x 256 and 4 mW for each
+  256 x 128 that the requirements give for IR analysis, 32 mW in all, which
+  the sign-off command adds to each instance's own figure. The cells draw
+  55.9 mW.
+* Static IR drop from the block's pins: 1.41% on VDD and 1.32% on VSS, both
+  at the bank 0 SRAMs. The requirements' 3% per rail is shared between the
   block and the array's grid, since the drops add, so the block leaves the
-  array's grid 1.55% of VDD and 1.62% of VSS down to its pins. Sign-off fed
+  array's grid 1.59% of VDD and 1.68% of VSS down to its pins. Sign-off fed
   the block over all of its top straps, so a grid with fewer feed points may
   read more drop inside the block as well.
 
@@ -183,5 +193,5 @@ same SPEF and the functional constraints in OpenSTA, and compares every port.
 Both sessions count the port delays from the clock pin, since the model has no
 registers to take a mean arrival from, and both keep the BUFx4 driver and 10 fF
 load. It fails on a difference over 10 ps, on a port that either side leaves
-untimed, and on any driver with a load but no parasitics. On ``route-10`` the
+untimed, and on any driver with a load but no parasitics. On ``route-11`` the
 largest difference was 2.6 ps.

@@ -71,11 +71,11 @@ sweep  rows (update number)                 released after its layer
 2      0 (3), 1 (2), 2 (1)
 3      0 (4), 1 (3), 2 (2), 3 (1)
 4      0 (5), 1 (4), 2 (3), 3 (2)
-5      0 (6), 1 (5), 2 (4), 3 (3)            status of row 0
-6      1 (6), 2 (5), 3 (4)                   status of row 1
-7      2 (6), 3 (5)                          status of row 2, position 0
-8      3 (6)                                 status of row 3, positions
-                                             1, 2 and 3
+5      0 (6), 1 (5), 2 (4), 3 (3)           status of row 0
+6      1 (6), 2 (5), 3 (4)                  status of row 1
+7      2 (6), 3 (5)                         status of row 2, position 0
+8      3 (6)                                status of row 3, positions
+                                            1, 2 and 3
 =====  ===================================  ==========================
 
 Rows 0 and 1 are reported although no position retires with them, and the
@@ -1000,6 +1000,26 @@ are the densest loads and are fed only through their M5 straps and via stacks.
 We split the 21 mV as 5 mV for M8 and M9, 8 mV for the via stacks and the M5 to
 M7 straps, 5 mV for the rails and macro pins, and 3 mV of margin. The sign-off
 figure comes from the workload's activity on the routed netlist.
+
+The estimate against what sign-off's power check measured on the workload at
+TT (the SRAMs' rows hold their Liberty figure plus the figure above, which the
+check adds to each instance):
+
+=======================================  ==============  ==============  ==============
+load                                     estimate        ``route-10``    ``route-11``
+=======================================  ==============  ==============  ==============
+ten SRAMs                                32 mW           67.4 mW         65.1 mW
+cells                                    50 mW           76.0 mW         55.9 mW
+total                                    82 mW           143.5 mW        121.0 mW
+static drop, VDD and VSS                 at most 3%      1.45%, 1.38%    1.41%, 1.32%
+=======================================  ==============  ==============  ==============
+
+The cells drew half as much again as the estimate on release 1.0, mostly at
+the registers' clock pins, where the 6,720 flops of the lanes' v2c delay lines
+and about 7,100 control flops toggled on every edge while their values held.
+Release 1.1 gates both (run record *Power recovery*). The SRAMs' Liberty
+figure on the workload, about 35 mW, came on top of the 32 mW that the plan
+took for them. The measured drop stayed within the 3% on both layouts.
 
 
 Budgets
