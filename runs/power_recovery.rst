@@ -98,8 +98,37 @@ is smaller. The setup margin at SS fell from +87.4 to +49.2 ps. The worst path i
 the layer result's signs to ``posterior_new``, which release 1.0's synthesis also named as its latest path; the
 drain's AND-OR read now lies beside it on the way to the same register.
 
+Whole sign-off on route-11
+--------------------------
+
+``make signoff SIGNOFF_OPTIONS=--record`` at commit 2576011 judged ``route-11`` in 8,546 s with eight cores. It
+passed 28 checks and failed one:
+
+::
+
+    ERROR rtl          0 of 1 items passed, 230 s
+            error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2; ...
+    SIGNOFF FAIL twister (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, levels, faults, record
+
+The lanes' v2c store was one unpacked array written from 15 gated clocks, one element a clock, and the rtl
+check's reader took it for a memory cell with 15 write ports, which no Liberty file holds. The same form had
+kept sign-off's mutant check from trying any survivor for equivalence (record *Function checks*). Commit
+44b1283 writes each entry as a register in a generate block of its own and assigns the array from them for the
+reads; synthesis gives the same 76,646 cells and 28,154.5 um2, and the store check, the directed runs, the
+32-lane bench, the random starts and the four-state reset check pass. Its layout is ``route-12``.
+
+The run's figures, written to ``runs/signoff.csv``: power 121.0 mW at TT (cells 55.9 mW, SRAMs 33.1 mW on
+Liberty and 32 mW added), setup +49.2 ps at SS and hold +7.7 ps at FF in both modes, clock skew 30.9 ps and
+clock-pin slew 37.4 ps at TT, static drop 1.41% on VDD and 1.32% on VSS, 76,636 synthesized cells, 17,397.4 um2
+of cells, 47.02% utilization, no DRC marker beyond stock in 156 windows, LVS clean, 96 gate-level runs passing.
+The project's own checks, run on the same layout beside the whole sign-off (``make own-checks`` with a check
+folder of its own), all passed: scan shift on eight
+chains, the four-state reset check on the RTL and the routed netlist, clock insertion 226.0 to 253.3 ps and
+skew 27.3 ps, utilization 47.02%, SLVT 5.31%, the Liberty models within 2.6 ps, the views' constraints within
+1.77 ps and SRAM input hold 18.0 ps. The own checks that ``make signoff`` runs after the command were stopped
+once the command had failed, to rebuild the layout of 44b1283.
+
 Not run here
 ------------
 
-The idle power, with the clock running and no input, comes from the project's own power run, in the release
-records. The whole sign-off on ``route-11`` is its own run (*Release 1.1*).
+The whole sign-off on ``route-12`` and release 1.1's release run from a clean checkout are still to come.
