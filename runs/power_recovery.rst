@@ -128,6 +128,16 @@ skew 27.3 ps, utilization 47.02%, SLVT 5.31%, the Liberty models within 2.6 ps, 
 1.77 ps and SRAM input hold 18.0 ps. The own checks that ``make signoff`` runs after the command were stopped
 once the command had failed, to rebuild the layout of 44b1283.
 
+Idle
+----
+
+``make power-idle`` on ``route-11`` (the project's own power run, router's extraction, 4,000 idle cycles after
+reset) gives 40.7 mW on Liberty, 72.7 mW with the SRAMs' added IR figures, against 46.6 and 78.6 mW on
+``route-10`` (record *Power of release 1.0*). The cells take 10.8 mW against 16.7 mW: the clock tree's buffers
+6.7 mW, the registers' clock pins 2.9 mW against 10.1 mW, since the control gates now stop most of the
+registers that ran free, and the 1,340 clock gate cells, the tree builder's copies included, 1.1 mW. The SRAMs'
+free-running clock pins and leakage stay at 29.9 mW.
+
 Not run here
 ------------
 
