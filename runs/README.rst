@@ -32,6 +32,7 @@ lane-2    Power recovery        global route        -78.7     -5,352.4  +10.3   
 lane-3    Power recovery        repair              -140.2    -29,390   not run     not run   not run   69,838       not measured
 int-1     Power recovery        global route        -172.7    -8,106.0  +4.3        1 (2128)  not run   69,838       not measured
 route-11  Power recovery        GDS                 +40.3     0         +7.7        0 (882)   0         69,838       47.02%
+route-12  Power recovery        GDS                 +40.3     0         +7.7        0 (882)   0         69,838       47.02%
 place-4   Function checks       detailed placement  +69.0     0         +10.1       not run   not run   69,838       45.28%
 ========  ====================  ==================  ========  ========  ==========  ========  ========  ===========  ============
 
@@ -50,8 +51,9 @@ The further DRC draws on ``route-10`` stand in their own record (DRC draws), and
 checkout in its own (Release 1.0).
 
 ``lane-1`` to ``lane-3``, ``int-1`` and ``route-11`` are the layouts of release 1.1's power recovery, with
-the slot-gated v2c store, the control gates and the channel blockages (Power recovery). ``route-11`` is release
-1.1's layout.
+the slot-gated v2c store, the control gates and the channel blockages (Power recovery). The whole sign-off on
+``route-11`` failed the rtl check alone; ``route-12`` is the layout of commit 44b1283, which mends it, and its DEF
+equals ``route-11``'s but for the names of the store's registers.
 
 ``gates-1`` is the layout of the control registers' clock gates, chosen from the enables counted in the
 workload run, with sign-off's power and slack checks run on it (Control clock gates).

@@ -115,7 +115,9 @@ check's reader took it for a memory cell with 15 write ports, which no Liberty f
 kept sign-off's mutant check from trying any survivor for equivalence (record *Function checks*). Commit
 44b1283 writes each entry as a register in a generate block of its own and assigns the array from them for the
 reads; synthesis gives the same 76,646 cells and 28,154.5 um2, and the store check, the directed runs, the
-32-lane bench, the random starts and the four-state reset check pass. Its layout is ``route-12``.
+32-lane bench, the random starts and the four-state reset check pass. Its layout is ``route-12``, whose DEF is
+equal to ``route-11``'s once the store registers' names are mapped, ``v2c_store[e][b]`` to ``store[e].entry[b]``:
+every cell, place and wire is the same, and so are the flow's final reports.
 
 The run's figures, written to ``runs/signoff.csv``: power 121.0 mW at TT (cells 55.9 mW, SRAMs 33.1 mW on
 Liberty and 32 mW added), setup +49.2 ps at SS and hold +7.7 ps at FF in both modes, clock skew 30.9 ps and
