@@ -75,7 +75,8 @@ Clock
 * Port budgets count from the mean register arrival: inputs have 470 ps
   (rst_n 380 ps) and outputs 425 ps. The views' constraints name the
   register clock pin that lies nearest that mean at every corner,
-  ``u_datapath.group[4].u_group.lane[4].u_lane.v2c_store[0][3]$_DFF_P_/CLK``,
+  ``u_datapath.group[4].u_group.lane[4].u_lane.store[0].entry[3]$_DFF_P_/CLK``
+  (named ``v2c_store[0][3]`` on ``route-11``),
   a v2c store register behind its slot's clock gate, whose clock the timer
   passes through the gate, as the reference of every
   port delay, so they stand without the sign-off command's helper that the

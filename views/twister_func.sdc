@@ -28,7 +28,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # PORT REFERENCE
-set outside [list -clock clk -reference_pin [get_pins {u_datapath.group[4].u_group.lane[4].u_lane.v2c_store[0][3]$_DFF_P_/CLK}]]
+set outside [list -clock clk -reference_pin [get_pins {u_datapath.group[4].u_group.lane[4].u_lane.store[0].entry[3]$_DFF_P_/CLK}]]
 
 # INPUT STREAM
 set input_stream [get_ports {in_valid in_data* in_chain* in_type* in_last}]
