@@ -118,6 +118,9 @@ reads; synthesis gives the same 76,646 cells and 28,154.5 um2, and the store che
 32-lane bench, the random starts and the four-state reset check pass. Its layout is ``route-12``, whose DEF is
 equal to ``route-11``'s once the store registers' names are mapped, ``v2c_store[e][b]`` to ``store[e].entry[b]``:
 every cell, place and wire is the same, and so are the flow's final reports.
+Sign-off's rtl check on ``route-12`` (``--only rtl`` with an output folder of its own) passed 6 of 6 items in
+246 s; its rebuilt and lock checks passed against the views of ``route-12``, and the views' constraints check
+passed within 2.0 ps. The other checks of the whole run were not run again on ``route-12``.
 
 The run's figures, written to ``runs/signoff.csv``: power 121.0 mW at TT (cells 55.9 mW, SRAMs 33.1 mW on
 Liberty and 32 mW added), setup +49.2 ps at SS and hold +7.7 ps at FF in both modes, clock skew 30.9 ps and
@@ -143,4 +146,6 @@ free-running clock pins and leakage stay at 29.9 mW.
 Not run here
 ------------
 
-The whole sign-off on ``route-12`` and release 1.1's release run from a clean checkout are still to come.
+The whole sign-off with ``--record`` on ``route-12`` and release 1.1's release run from a clean checkout are still
+to come. Continuous integration (``.ci/run``) passed all ten steps at commit 2415d2a, which holds 44b1283, from a
+clean clone with an empty HOME.
