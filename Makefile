@@ -289,19 +289,22 @@ power-placed:
 # Without a core count the command ran its timing corners one after another on one thread, so it is pinned here.
 # SIGNOFF_OPTIONS passes more, such as --record. make release judges with the release bars, where nothing may be
 # open, and never records.
+# The own checks are started through OWN_CHECKS_MAKE, not through the make variable itself: GNU make runs a recipe
+# line that names that variable even under -n, so that make -n signoff once started a whole run of the command.
 SIGNOFF_CORES ?= 8
 SIGNOFF_OPTIONS ?=
+OWN_CHECKS_MAKE = $(MAKE)
 
 signoff: final views
 	@status=0; \
 	signoff run signoff/twister.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(OWN_CHECKS_MAKE) own-checks || status=1; \
 	exit $$status
 
 release: final views
 	@status=0; \
 	signoff run signoff/twister.toml -j $(SIGNOFF_CORES) --release || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(OWN_CHECKS_MAKE) own-checks || status=1; \
 	exit $$status
 
 # OWN CHECKS
