@@ -5,16 +5,17 @@ Twister-LDPC integration notes
 These notes are for the owner of the array that holds eighty copies of the
 block, forty per carrier, side by side in rows. What is seen at the ports is
 given in *Twister-LDPC interface*, and the design itself in *Twister-LDPC
-specification*. The block is ``route-11``, the layout of commit 2576011,
-which is release 1.1's design: the ports, pins, outline and function are
-release 1.0's, and the power on the workload is 121.0 mW at TT against 143.5
-(run record *Power recovery*). Every figure here comes from the whole
-sign-off run with ``--record`` at commit 2576011 and from the project's own
-checks on the same layout, unless another run is named. That run passed every
-check but rtl, which read the v2c store as a memory; commit 44b1283 writes
-each store entry as a register of its own, and its layout, ``route-12``, is
-still to be signed off and released. Until then release 1.0 (``route-10``,
-commit 2f46bb9) is the released block, buildable from its commit, with its
+specification*. The block is ``route-12``, the layout of commit 44b1283,
+which is release 1.1, signed off at commit 6e0bd8b: the ports, pins, outline
+and function are release 1.0's, and the power on the workload is 121.0 mW at
+TT against 143.5 (run records *Power recovery* and *Release 1.1*). Every
+figure here comes from the whole sign-off run with ``--record`` on
+``route-12`` and from the project's own checks on the same layout, unless
+another run is named; the release run from a clean checkout gave the same
+figures. ``route-12``'s DEF is that of ``route-11``, the layout of commit
+2576011, but for the names of the v2c store's registers, so figures of the
+flow's own reports on ``route-11`` hold for it too. Release 1.0
+(``route-10``, commit 2f46bb9) stays buildable from its commit, with its
 figures in run record *Release 1.0*. The SRAMs have typical timing views only, so every figure that
 rests on them is an estimate.
 
@@ -22,7 +23,7 @@ Outline and abutment
 ====================
 
 * The die is 594.864 x 122.580 um (72,918 um2) and the core 590.544 x
-  118.260 um, 2.16 um inside the die on every side. ``route-11`` fills
+  118.260 um, 2.16 um inside the die on every side. ``route-12`` fills
   47.02% of the core with cells, taps and macros. A row of forty copies is
   23.795 mm wide.
 * The east and west edges carry no pins and abut the neighbouring copies
@@ -194,5 +195,5 @@ same SPEF and the functional constraints in OpenSTA, and compares every port.
 Both sessions count the port delays from the clock pin, since the model has no
 registers to take a mean arrival from, and both keep the BUFx4 driver and 10 fF
 load. It fails on a difference over 10 ps, on a port that either side leaves
-untimed, and on any driver with a load but no parasitics. On ``route-11`` the
+untimed, and on any driver with a load but no parasitics. On ``route-12`` the
 largest difference was 2.6 ps.

@@ -53,7 +53,8 @@ checkout in its own (Release 1.0).
 ``lane-1`` to ``lane-3``, ``int-1`` and ``route-11`` are the layouts of release 1.1's power recovery, with
 the slot-gated v2c store, the control gates and the channel blockages (Power recovery). The whole sign-off on
 ``route-11`` failed the rtl check alone; ``route-12`` is the layout of commit 44b1283, which mends it, and its DEF
-equals ``route-11``'s but for the names of the store's registers.
+equals ``route-11``'s but for the names of the store's registers. The whole sign-off with ``--record`` on
+``route-12`` and the release run from a clean checkout both passed, with the same figures (Release 1.1).
 
 ``gates-1`` is the layout of the control registers' clock gates, chosen from the enables counted in the
 workload run, with sign-off's power and slack checks run on it (Control clock gates).

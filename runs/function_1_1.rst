@@ -131,6 +131,12 @@ The first draw over all modules meets its bar on acf7cac with no survivor to spa
 weaker bench, takes it there: mutant 11 is the one that release 1.0's run proved equivalent. Writing the store as
 registers is a change of the RTL's form only, and it is not made here.
 
+Commit 44b1283 later wrote each store entry as a register of its own, for sign-off's rtl check (run record
+*Power recovery*). On it, the whole sign-off runs of release 1.1 (run record *Release 1.1*) drew as the copy
+did: 27 of 30 over all modules, with mutant 11 proved equivalent and replaced, and 18 of 20 in control logic.
+Their survivors are 2, 15 and 29 over all modules, at the statements of 2, 15 and 27 below, and 90 and 96 in
+control logic. The second draw was not run again on 44b1283.
+
 Survivors
 ---------
 
