@@ -155,8 +155,8 @@ The small views are committed in ``views/``, each with a first line that
 names the script that wrote it, and sign-off holds each equal to the one that
 ``make views`` has just built from the routed block. The GDS, the netlist and
 the SPEF are too large to commit. ``make views`` writes them into
-``build/twister/views``, and the run record *Release 1.0* gives each one's
-size and SHA-256.
+``build/twister/views``, and the run record *Release 1.1* gives each one's
+size and SHA-256 for release 1.1 (*Release 1.0* for release 1.0).
 
 =====================  ========================================================
 File                   Contents
