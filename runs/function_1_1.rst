@@ -135,7 +135,10 @@ Commit 44b1283 later wrote each store entry as a register of its own, for sign-o
 *Power recovery*). On it, the whole sign-off runs of release 1.1 (run record *Release 1.1*) drew as the copy
 did: 27 of 30 over all modules, with mutant 11 proved equivalent and replaced, and 18 of 20 in control logic.
 Their survivors are 2, 15 and 29 over all modules, at the statements of 2, 15 and 27 below, and 90 and 96 in
-control logic. The second draw was not run again on 44b1283.
+control logic. The second draw, run again on 44b1283 after the release runs (``signoff run
+signoff/twister.toml --only mutants --seed 2 -j 3``, 680 s), drew as the copy did too: 30 of 30 over all
+modules, and 16 of 20 in control logic with mutant 98 set aside by the check's rule and replaced by 110. Its
+survivors are 91, 99, 106 and 110, of which 106 and 110 are caught by ``make directed`` (below).
 
 Survivors
 ---------

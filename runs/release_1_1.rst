@@ -90,7 +90,9 @@ Gate-level simulation                      96 of 96 runs (12 runs, 4 starts, syn
 The mutant check's draw on 44b1283 is the one that run record *Function checks* predicted for the store
 written as registers: 27 of 30 over all modules with mutant 11 proved equivalent and replaced, and 18 of 20
 in control logic. Its survivors are 2, 15 and 29 (the statements of 2, 15 and 27 of that record's first draw,
-renumbered by the changed RTL) and 90 and 96 in control logic. That record gives the reason why each stays.
+renumbered by the changed RTL) and 90 and 96 in control logic. That record gives the reason why each stays. The
+second draw (seed 2), run on 44b1283 after these two runs, caught 30 of 30 and 16 of 20, also as predicted;
+that record lists its survivors.
 
 Views
 -----
