@@ -47,7 +47,7 @@ stacks at both ends and the check stores inside them. ``block.png``, drawn by ``
 (``scripts/block_picture.py``) from the DEF of ``route-11``, shows the block itself: the SRAMs, the cells coloured
 by unit (registers by unit, other logic grey, clock tree white, hold buffers red), the M8 and M9 supply straps and
 the signal pins. The whole sign-off ran on ``route-9`` and then on ``route-10``, whose run wrote ``signoff.csv``.
-The further DRC draws on ``route-10`` stand in their own record (DRC draws), and the release run from a clean
+The further DRC draws on ``route-10`` and ``route-12`` stand in their own record (DRC draws), and the release run from a clean
 checkout in its own (Release 1.0).
 
 ``lane-1`` to ``lane-3``, ``int-1`` and ``route-11`` are the layouts of release 1.1's power recovery, with

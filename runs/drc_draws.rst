@@ -59,3 +59,43 @@ Not checked
 
 373 windows were never drawn. They have the fewest wires, but a marker there would not have been seen. The
 SRAMs have no layout, so the deck saw only their LEF pins.
+
+Draws on ``route-12``
+---------------------
+
+On ``route-12``, release 1.1's layout, we ran three further draws after the record and release runs, with
+seeds of their own, at the same time on four cores each, on the main build folder's layout, which the release
+checkout had rebuilt equal byte for byte::
+
+    signoff run signoff/twister.toml --only drc --seed N -j 4 --out build/signoff/drc12_seedN
+
+==============  ========  =========  =====================  ============================
+Draw            Windows   Result     Stock markers, not     Time
+                                     judged
+==============  ========  =========  =====================  ============================
+release run     156       pass       145,072                2,871 s on 8 cores
+seed 5          156       pass       134,208                3,399 s on 4 cores
+seed 6          156       pass       135,948                3,389 s on 4 cores
+seed 7          156       pass       138,985                3,494 s on 4 cores
+==============  ========  =========  =====================  ============================
+
+No draw found a marker in a rule that stock blocks keep clean. ``scripts/drc_windows.py`` on the four folders
+wrote ``drc_windows_1_1.csv``: together they drew 374 of the 780 windows (47.9%), and 406 were never drawn
+on this layout. As on ``route-10``, the windows never drawn lie mostly over the bank stacks and check stores
+at both ends and along the lane fields' outer edges::
+
+  1.....................1142..4.2211...1...........1..........
+  ..1...1.1...........11222111.12111.................1..1.....
+  ......32...11.11..111222113.12211.1.......211.11..13..11....
+  ......22..2.....1.11433422.22.2211..122..22111.122..1.......
+  ....1.11..121...12.1121222221.23311.32211213...1........1...
+  ..1...11...11.....22221131322313.1113212..1......2.111......
+  .......111.2......121322123.2131..22322.1.......1..1.1......
+  .......2...1...1.1.31233212.11121.432233121...1......2......
+  ........1.1..1..211132322.2212121222233131......1.12.1......
+  ......1..12.1.2.3.112124222313221.13224221.1......2..1......
+  ...1.1..1.11..1112132324431.2.1..114433121..1.111...1.......
+  ...1..2211.1......22.214232.311..12.2121.21111.21..111......
+  ..1...1111......1112113143.22211..3.1.21.2.223111.2.12..1...
+
+The 406 windows never drawn on ``route-12`` stay unchecked there.

@@ -123,8 +123,9 @@ Not checked
 -----------
 
 The release run checks what sign-off checks, with the SRAMs at their typical views, so every figure through
-them is an estimate. The DRC of both runs drew the same 156 of the 780 windows (seed 0); no further draw was
-made on ``route-12``, and the draws of record *DRC draws* were on ``route-10``. The mutant survivors above stay
+them is an estimate. The DRC of both runs drew the same 156 of the 780 windows (seed 0). Three further draws
+on ``route-12`` after these runs found no marker either, and the four together drew 374 windows; the other 406
+were never drawn on this layout (record *DRC draws*). The mutant survivors above stay
 open with the reasoning of record *Function checks*, and survivor 6 of release 1.0's second draw with that of
 record *Mutant survivors*. The branch of ``twister_chain.sv`` at line 288 (the else after ``skip``) and two
 lines of ``twister_ingress.sv`` (333 and 334) are not covered.
