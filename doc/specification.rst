@@ -364,10 +364,10 @@ centre.
 
 At SS with 30 ps uncertainty a stage has 911 ps before the 5% derate. The
 macros' clock-to-output of 218 ps becomes 240 ps with the 10% derate for their
-typical-only views, and their 50 ps setup becomes 55 ps. We planned the bank
+typical-only views, and their 50 ps setup becomes 55 ps. The plan put the bank
 registers in the channels beside the macro pins. The placer puts them near the
 rotators instead, and a run that held them in the channels failed the rotator
-stage by 180 ps before repair (run record *Bank channel fence*). We leave them
+stage by 180 ps before repair (run record *Bank channel fence*). They are left
 to the placer, so the long wire between a channel and the centre falls on the
 macro's read (E0 to E1) and on its write (E24 to E25).
 
@@ -487,7 +487,7 @@ stage_done high                        from R + 11
   records from E19 of its slot 0 until E18 of the next layer's slot 0, which
   is c0 + 33, so the last west write comes in the last cycle it can.
 
-We chose the write timing with the scheduling model. With the writes issued
+The write timing was chosen with the scheduling model. With the writes issued
 from the cycle after the minimum is final and ahead of staging reads, a
 layer's writes fall in cycles 5 to 11 of the next layer. The staging reads for
 the layer after it need those cycles too, the next start slips by about five
@@ -531,9 +531,9 @@ Scheduling
 The chain scheduler works like the controller of "Increasing Vector Processor
 Pipeline Efficiency with a Thread-Interleaved Controller" (Section II), in
 which threads issue in round-robin order and a thread that blocks is marked
-inactive until it can proceed. Our chains are its threads and a layer is the
-unit of issue. A chain that is not ready leaves the rotation and returns when
-it is.
+inactive until it can proceed. The decoder's chains are its threads and a
+layer is the unit of issue. A chain that is not ready leaves the rotation and
+returns when it is.
 
 Readiness
 ---------
@@ -859,7 +859,7 @@ The widths add up to ``96.5 + 1.08 + 16.72 + 355.03 + 16.72 + 1.08 + 96.5 =
   between them.
 * Channels chA and chB were planned for the bank registers, the address and
   data multiplexers and the SRAM hold buffers. The placer puts the bank
-  registers near the rotators, and we keep it that way (see Pipeline). The
+  registers near the rotators, and the flow keeps it that way (see Pipeline). The
   channels are left for the hold buffers.
 * The bank pairs sit at the two ends and the lanes between them and the
   centre, so the rotated words to and from the lanes stay in cell rows.
@@ -902,7 +902,7 @@ east-west layer over a macro. The strip above a bank stack is 23.3 um tall in
 the grown outline, and the strip above a check store 32.9 um. No power strap
 runs on M6 or M7 over a macro, so these tracks stay free.
 
-We planned about 930 nets over each inner stack, the pair's read and write
+The plan put about 930 nets over each inner stack, the pair's read and write
 buses of 448 bits and about 30 address, enable and valid nets. The first
 placement counted the nets with pins on both sides of each column's middle,
 and the tracks that the global route used on that cut.
@@ -931,7 +931,7 @@ Pins
 
 Pins are on M5, one every 0.96 um (20 M5 tracks). The north edge carries the
 input stream with in_ready, the clock, reset and scan, 67 pins. The south edge
-carries the output stream with out_ready, 23 pins. We read the pin rule by
+carries the output stream with out_ready, 23 pins. The pin rule is read by
 interface, so each ready signal goes with its own stream. The neighbours abut
 on the east and west, and no wire could bring in_ready from the south edge up
 to the distributor. Both groups are centred on the die's centre line, so the
@@ -992,12 +992,12 @@ total                                    82        117
 =======================================  ========  ==========
 
 The cell estimate is mostly clock power. The first placement has 28,642 flops,
-which at about 1.5 fJ a cycle at 1.0625 GHz draw 46 mW before gating, and we
-take 50 mW for the cells. Spread over the 53,000 um2 of the core outside the
-macros that is 0.94 uW/um2. A bank stack draws 6 mW in 3,112 um2
+which at about 1.5 fJ a cycle at 1.0625 GHz draw 46 mW before gating, and the
+estimate takes 50 mW for the cells. Spread over the 53,000 um2 of the core
+outside the macros that is 0.94 uW/um2. A bank stack draws 6 mW in 3,112 um2
 (1.9 uW/um2) and a check store 4 mW in 1,404 um2 (2.8 uW/um2), so the macros
 are the densest loads and are fed only through their M5 straps and via stacks.
-We split the 21 mV as 5 mV for M8 and M9, 8 mV for the via stacks and the M5 to
+The 21 mV is split as 5 mV for M8 and M9, 8 mV for the via stacks and the M5 to
 M7 straps, 5 mV for the rails and macro pins, and 3 mV of margin. The sign-off
 figure comes from the workload's activity on the routed netlist.
 
@@ -1065,8 +1065,8 @@ LANES  synthesized RTL               cells    registers
 All three are synthesis alone, before any layout repair. The 32-lane netlist
 is 13% smaller than the 64-lane one of the same RTL, while the rate halves.
 The scheduling model gives 48.7% at 32 lanes against 97.3% at 64 (see
-Throughput), so 32 lanes would miss the specification's 90%. We keep
-LANES = 64.
+Throughput), so 32 lanes would miss the specification's 90%. The design
+keeps LANES = 64.
 
 
 Measured figures

@@ -37,8 +37,8 @@ tree and hold buffers.
 Decision
 --------
 
-We leave the bank registers to the placer and keep no fence. The crossing of each stack carries the same
+The bank registers are left to the placer, with no fence. The crossing of each stack carries the same
 buses either way. The channels then hold the SRAM hold buffers and whatever else the placer puts there.
-With the write registers away from the SRAMs, their last hop is long, and we expect it to cover part of the
+With the write registers away from the SRAMs, their last hop is long, and it is expected to cover part of the
 SRAMs' 50 ps of hold; hold repair after the clock tree will show how much. The floorplan check does not
 test for a fence, and the region code is not in the flow.

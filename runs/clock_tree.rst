@@ -7,7 +7,7 @@ two ends of the strip, 250 um from the middle, while the placer keeps most bank 
 in the centre. The specification asks for at most 350 ps of insertion delay and 80 ps of skew at SS, over
 registers and SRAM clock pins together, and at most 60 ps of clock slew at TT.
 
-We built each candidate on the placed design of the same netlist and read it twice: by the tree builder's
+Each candidate was built on the placed design of the same netlist and read twice: by the tree builder's
 own estimate, and by the global route's estimate after a global route of the whole design. Skew below is
 the spread of late arrivals at SS over all sinks, SRAM clock pins included, which ``flow/clock_report.tcl``
 computes. The runs are scratch copies of the clock tree stage, kept out of the repository.
@@ -16,8 +16,8 @@ Trunk along mid-height
 ----------------------
 
 The plan's structure is a trunk along mid-height, fed from the north centre, with taps about every 60 um.
-We built it as a binary trunk of BUFx24 cells from a root at the centre of mid-height, splitting into two at
-each level, so that every tap has the same wire and cells above it, and moved each sink to the tap of its
+It was built as a binary trunk of BUFx24 cells from a root at the centre of mid-height, splitting into two at
+each level, so that every tap has the same wire and cells above it, and each sink was moved to the tap of its
 slice of the width.
 
 - With the tree builder working below each tap and each clock gate apart, the trees were not balanced
@@ -27,9 +27,9 @@ slice of the width.
   builder then had to balance. Eight taps gave 364 to 384 ps, four gave 339 to 361 ps and two gave 335 to
   357 ps, all over the 350 ps limit before any routing.
 - With the root alone at the centre of mid-height, the builder's own tree gave 265 to 284 ps, the same as
-  with no root of ours.
+  with no root buffer placed by the flow.
 
-We kept the root at mid-height and let the tree builder lay out everything below it. The trunk with taps
+The root stayed at mid-height, and the tree builder lays out everything below it. The trunk with taps
 is not in the flow.
 
 SRAM clock pins
@@ -44,8 +44,8 @@ Cells and clock gates
 ---------------------
 
 The tree builder's estimate was 25 to 80 ps short of the global route's on the long branches to the ends.
-The worst branch ran from a bank's read gate in the centre through a BUFx4 driving 70 um of wire. We tried
-four changes, each on the run before it.
+The worst branch ran from a bank's read gate in the centre through a BUFx4 driving 70 um of wire. Four
+changes were tried, each on the run before it.
 
 =====================================================  ===============  ===============  ========  ==========
 Tree                                                   Builder (ps)     Routes (ps)      Skew      Slew at SS
@@ -57,8 +57,8 @@ Gates copied by the tree builder as well               277 to 301       305 to 3
 Gates copied, not moved                                283 to 304       318 to 371       54 ps     46 ps
 =====================================================  ===============  ===============  ========  ==========
 
-Taking our root away, or giving the tree a non-default rule on every level, changed the figures by less than
-5 ps. Pricing the clock wires as M5 or as the platform's estimate gave the same tree, since the tree builder
+Taking the flow's root away, or giving the tree a non-default rule on every level, changed the figures by less
+than 5 ps. Pricing the clock wires as M5 or as the platform's estimate gave the same tree, since the tree builder
 prices its trunks by the layers it expects to route them on.
 
 The flow now builds the tree from the root at mid-height with the three strong buffers, and lets the tree

@@ -4,8 +4,8 @@ Control clock gates
 Sign-off's power check of release 1.0 (``route-10``, workload at TT) gave the scheduler 5.24 mW for 3,986
 flops, the ingress 2.80 mW for 2,090 and the egress 1.33 mW for 1,042. Most of these are control registers
 that hold their value in most cycles, and a flop whose clock pin toggles costs about 1.2 uW there even when
-it holds, against about 0.12 uW behind a closed gate. We put each group of such registers that loads only on
-a valid, a slot or a command behind a clock gate of its own, with the same enable, so that the registers
+it holds, against about 0.12 uW behind a closed gate. Each group of such registers that loads only on a
+valid, a slot or a command is put behind a clock gate of its own, with the same enable, so that the registers
 behave as before cycle for cycle. Gates in front of registers with a synchronous reset are open during
 reset. Run ``gates-1`` is the layout of this RTL, built by ``make final``.
 
@@ -53,7 +53,7 @@ egress          count queue entries                           56      1       2.
 total                                                         5,839   63               6,187       7,398      573
 ==============  ============================================  ======  ======  =======  ==========  =========  =========
 
-We costed a gate at about 1.5 uW, from the gates of ``route-10`` that seldom open, so 95 uW for the 63. The
+A gate is costed at about 1.5 uW, from the gates of ``route-10`` that seldom open, so 95 uW for the 63. The
 tree builder copied them into 427 cells, which draw 336 uW in ``gates-1``. The groups below were looked at
 and left as they are.
 

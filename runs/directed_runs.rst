@@ -3,7 +3,7 @@ Directed runs
 
 A second review of the plan worked three cases through it: a block handed over to the next one on the same
 chain while its flush still runs, a row updated twice in a row, and a chain long enough for its indices to
-wrap (design review, S1 to S3). We wrote a bench case for each from the model and ran it on the RTL. Sign-off's
+wrap (design review, S1 to S3). A bench case for each was written from the model and run on the RTL. Sign-off's
 bench has no room for more runs, so ``make directed`` runs the handover and staging cases and ``make wrap``
 runs the long one. ``make directed`` also binds a stage check into the check store (``tb/twister_stage_check.sv``),
 which fails a staging read of a slot whose previous update still has record writes to come.
@@ -25,7 +25,7 @@ staging_three  chains 0, 2 and 5, started and ended together                    
 wrap           chain 2, 65,600 positions and then 4                        17,254,135  pass
 =============  ==========================================================  ==========  ======
 
-To see that ``make directed`` fails, we changed one row status beat of ``staging_two`` to a wrong count. The
+To see that ``make directed`` fails, one row status beat of ``staging_two`` was changed to a wrong count. The
 run stopped at that beat (``BENCH FAIL chain 4 beat 99``) and the target exited with an error.
 
 What the runs reach
@@ -56,7 +56,7 @@ was made 26 to 32 cycles after its slot 0, and its first west read followed the 
 cycle, so the pending hold never acted. Every block's first position waited at the input while the block
 before it flushed, which is the hand-over that the first case is about.
 
-We also ran sign-off's twelve bench runs once with the stage check added to the bench's files. All twelve
+Sign-off's twelve bench runs also ran once with the stage check added to the bench's files. All twelve
 passed, with 475 requests that met writes still to come and each first west read one cycle after the last
 west write. Sign-off's design check then failed the bench (``bench/inside``, "1 places where the bench
 reaches inside the design", the bind), so sign-off's bench stays without the stage check. ``make directed``
@@ -65,8 +65,8 @@ and ``make bench32`` build it in.
 Altered copies
 --------------
 
-To see that the cases and the stage check fail on the faults they are meant for, we built copies of the RTL
-with one change each and ran them on the directed cases and on restart, short and single. None of these
+To see that the cases and the stage check fail on the faults they are meant for, copies of the RTL with one
+change each were built and run on the directed cases and on restart, short and single. None of these
 changes is kept.
 
 ==========================================================  =====================================================
@@ -130,8 +130,8 @@ The block ends at T = 65,599, reported as 63, and its last flush sweep retires p
 The block of four that follows starts again at row and position 0. Of the 128 rows from 65,472 to 65,599,
 41 report unsatisfied checks, 19 of them past the wrap, so the counts compared there are not all zero.
 
-To see that the run fails on the faults it is meant for, we built two copies of the RTL that take a count
-from the 16-bit row, as the plan would, and ran them on the same vectors. Neither change is kept.
+To see that the run fails on the faults it is meant for, two copies of the RTL that take a count from the
+16-bit row, as the plan would, were built and run on the same vectors. Neither change is kept.
 
 ==========================================================  =====================================================
 change                                                      result

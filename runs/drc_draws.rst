@@ -3,7 +3,7 @@ DRC draws
 
 Sign-off's DRC runs the platform's KLayout deck on a fifth of the die's windows: the die is cut into 60 x 13
 windows of a little under 10 um, and each run draws 156 of them, weighted to the windows with most wires. On
-``route-10`` we ran the drc check with four further draws besides the one of the whole sign-off run, each with
+``route-10`` the drc check ran with four further draws besides the one of the whole sign-off run, each with
 its own seed and output folder, on a copy of the ECO round's DEF, GDS and netlist (``-D layout=``), two at a time
 on three cores each, beside the whole run at a lower priority::
 
@@ -63,7 +63,7 @@ SRAMs have no layout, so the deck saw only their LEF pins.
 Draws on ``route-12``
 ---------------------
 
-On ``route-12``, release 1.1's layout, we ran three further draws after the record and release runs, with
+On ``route-12``, release 1.1's layout, three further draws ran after the record and release runs, with
 seeds of their own, at the same time on four cores each, on the main build folder's layout, which the release
 checkout had rebuilt equal byte for byte::
 

@@ -2,7 +2,7 @@ First placement
 ===============
 
 This is the first synthesis and placement of the whole decoder at 64 lanes, run ``place-3`` in the table of
-runs. We ran the Makefile's placement, congestion, check, equivalence, early sign-off and picture targets
+runs. The Makefile's placement, congestion, check, equivalence, early sign-off and picture targets ran
 from an empty build folder. The RTL was a working copy taken while its units were still landing: the
 scheduler stood between two of its commits, and the ingress, egress, skid and FIFO files were not committed
 yet. The figures show where the design stands and will move as the RTL settles.
@@ -87,10 +87,10 @@ the v2c register.
 Crossing the bank stacks
 ------------------------
 
-Every macro blocks M1 to M4, so a net that crosses a stack uses M6 over it or the strip above it. We counted
-the nets with pins on both sides of each column's middle, and the horizontal tracks that the global route
-used on the cut through that middle. M2 and M4 over a macro show as nearly full, because the router counts
-the obstruction as used.
+Every macro blocks M1 to M4, so a net that crosses a stack uses M6 over it or the strip above it. The counts
+below are the nets with pins on both sides of each column's middle, and the horizontal tracks that the
+global route used on the cut through that middle. M2 and M4 over a macro show as nearly full, because the
+router counts the obstruction as used.
 
 ========================  =====  ==============  ==================================
 Column                    Nets   M6 over macros  Strip above (M2, M4, M6)
@@ -174,7 +174,7 @@ Before and after
 An earlier run on an older working copy of the RTL (``place-1``) ended its eight chains at the south of
 their bands. Chain 7 then ran from a flop at the east end to ``scan_out[7]`` at the north centre, about
 250 um, which in the functional mode is an output with 425 ps of budget. It failed by 48.0 ps, and seven
-lane ends failed by up to 24.2 ps. We now end each chain in its northmost stripe, at the end nearer its
+lane ends failed by up to 24.2 ps. Each chain now ends in its northmost stripe, at the end nearer its
 output pin, so the long wire goes to the first flop, which only the shift mode times. Layout repairs now
 keep to the cells that synthesis may use, and setup repair runs before legalizing.
 

@@ -108,8 +108,8 @@ the cells.
 Sign-off checks
 ---------------
 
-We ran the sign-off command's groups on this layout one ``--only`` call at a time, each with its own
-output folder, since together they take longer than the session had left.
+The sign-off command's groups ran on this layout one ``--only`` call at a time, each with its own output
+folder, since together they take longer than the time that was left.
 
 ===========================================  ==============================================================
 Checks                                       Outcome
@@ -166,7 +166,7 @@ the via arrays under a 1.6 um M8 strap. The 136,493 markers of the other rules l
 blocks break too.
 
 The macro grid's stacks now keep to two rows of cuts, and run ``route-7`` repeated the flow from the power
-grid onwards. We ran the kit's deck on two clips of each GDS, over bank 1's stack (x 60 to 100 um, y 0 to
+grid onwards. The kit's deck ran on two clips of each GDS, over bank 1's stack (x 60 to 100 um, y 0 to
 50 um) and over bank 2's (x 505 to 525 um, y 30 to 45 um).
 
 =================  ============  ============

@@ -2,7 +2,7 @@ Flow failure checks
 ===================
 
 ``make place`` has to stop on an unconstrained endpoint, a constraint that matches nothing, an illegal macro
-and an unconnected supply, and the floorplan and scan check has to fail on a bad layout. We made each fault
+and an unconnected supply, and the floorplan and scan check has to fail on a bad layout. Each fault was made
 once on a copy of the build folder of ``place-3`` (First placement), so that only the stages from the
 changed one onwards ran again. Each run stopped where it should, with a non-zero exit.
 
@@ -20,7 +20,7 @@ Unconnected supply         the power stage without the macro grid's M4      deta
 =========================  ===============================================  ===================  ======================================================
 
 The global route stage has to stop short of detailed routing on a route that overflows the whole capacity
-of a gcell layer or leaves setup under -5 ps. We ran the stage twice on copies of the repaired database of
+of a gcell layer or leaves setup under -5 ps. The stage ran twice on copies of the repaired database of
 ``route-5`` (First routed pass), with settings given on the command line, and each run stopped with a
 non-zero exit and kept its route under the rejected name.
 
@@ -33,8 +33,8 @@ Setup on the routes   85% of every layer held back by the three   setup at -267.
                       ROUTE_ADJUST settings                       capacity
 ====================  ==========================================  =========================================================
 
-For the floorplan and scan check we turned the upper macro of bank 1 from MX to R0 and moved ``in_valid``
-to the east edge on M4, then ran ``scripts/check_floorplan.tcl`` on that database. It exited with 1 and
+For the floorplan and scan check, the upper macro of bank 1 was turned from MX to R0 and ``in_valid`` moved
+to the east edge on M4, and ``scripts/check_floorplan.tcl`` then ran on that database. It exited with 1 and
 these lines::
 
   FAIL macro_orientation      u_bank_1.u_sram_high.u_macro R0 at (65.410, 95.784)

@@ -8,7 +8,7 @@ registers of the scheduler, the ingress and the egress (run record *Control cloc
 change what the block does. A bench check (``make store-check``) runs a lane with release 1.0's delay line
 beside each lane of the design and fails on any message or layer record that differs.
 
-We ran the function checks on commit acf7cac, which holds both changes, the soft blockages over the bank
+The function checks ran on commit acf7cac, which holds both changes, the soft blockages over the bank
 channels and the GDS written without dates. The Makefile commits 7956494 and eacbb70 add directed runs for
 two mutants that no port showed to sign-off's runs, and leave the RTL as it is. Every run was pinned to four
 threads.
@@ -111,7 +111,7 @@ v2c store of each lane. It is declared as an unpacked array, ``logic [6:0] v2c_s
 each entry is written from a clock of its own, so Yosys takes it as one memory with 15 write ports on 15
 clocks. At release 1.0 the same check proved two mutants equivalent and replaced them.
 
-To see what that costs, we ran the check on a copy of the repository outside it, with only the store
+To see what that costs, the check ran on a copy of the repository outside it, with only the store
 written as 15 registers, each declared inside its own generate block and gathered into a packed array.
 The copy passed sign-off's design and bench checks, and the check then tried its survivors.
 
@@ -259,8 +259,8 @@ with these runs.
 The store check failing
 -----------------------
 
-To see that ``make store-check`` fails, we took the sign bit of entry 12 for entry 13 in the layer result of
-a copy. Every one of the twelve runs stopped with ``store check: layer records ... delay line gives ...``
+To see that ``make store-check`` fails, the sign bit of entry 12 was taken for entry 13 in the layer result
+of a copy. Every one of the twelve runs stopped with ``store check: layer records ... delay line gives ...``
 at the first layer of group 0, and the target exited with an error.
 
 Not run

@@ -10,8 +10,8 @@ check store serves staging reads and record writes one access a cycle in each ma
 stops on any bank used twice in a cycle, a read of a word with its write-back in flight, a page held
 twice or lost, a staging read of records not yet written, or a stall.
 
-We ran the workload of the specification (six chains of 32 positions, sent round robin without idle
-cycles, out_ready always high) and measured ``sustained_pct`` at the output exactly as the
+The model ran the workload of the specification (six chains of 32 positions, sent round robin without
+idle cycles, out_ready always high) and measured ``sustained_pct`` at the output exactly as the
 specification defines it. A second stream sends 16 positions per chain with 600 idle cycles before
 each LLR packet, so that every chain waits for input most of the time. No run stopped on an
 invariant.

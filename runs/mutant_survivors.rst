@@ -4,10 +4,10 @@ Mutant survivors
 The whole sign-off run on ``route-9`` drew 50 mutants of the frozen RTL (commit d4dc4cd) and ran sign-off's
 twelve bench runs on each. It caught 27 of the 30 drawn over all modules and 17 of the 20 drawn in control
 logic, against bars of 26 and 14, and replaced two that it proved equivalent. Six survived. For each of them
-we worked out from the RTL what the change does and whether any port can see it, and then ran a copy of the
-RTL with the change made by hand.
+the change was traced through the RTL for what it does and whether any port can see it, and a copy of the
+RTL with the change made by hand was then run.
 
-None of the six changes anything at the ports, so no bench case can catch it, and we added none. Each stays a
+None of the six changes anything at the ports, so no bench case can catch it, and none was added. Each stays a
 survivor of the draw. For these six the bench, the RTL and the draw are unchanged. A second draw, with seed 1,
 is recorded below.
 
@@ -69,9 +69,9 @@ Runs on changed copies
 Each change was made by hand in a copy of ``rtl/`` outside the repository. Changes 98 and 109 were put
 behind a parameter so that only group 2 or bank 2 changed, as in the draw. The bench was built with
 Verilator as ``make bench32`` builds it, with ``--x-initial unique`` as sign-off adds, and with a logger
-bound to the ports, which wrote every port's value in every cycle and is not kept. We ran sign-off's
-twelve runs and four runs with many reset cuts, from a start of zeros and of ones, and compared each port
-log with that of the unchanged RTL.
+bound to the ports, which wrote every port's value in every cycle and is not kept. Sign-off's
+twelve runs and four runs with many reset cuts ran from a start of zeros and of ones, and each port log was
+compared with that of the unchanged RTL.
 
 ======================  =======================================================================
 run                     plusargs
@@ -117,7 +117,7 @@ passed, with these six as its survivors. It took 9 minutes 20 seconds on four co
 Second draw, seed 1
 -------------------
 
-On 2026-12-20 we ran sign-off's mutant check with another draw, ``signoff run signoff/twister.toml --only
+On 2026-12-20 sign-off's mutant check ran with another draw, ``signoff run signoff/twister.toml --only
 mutants --seed 1 -j 4``, on commit 5ac35ba, whose RTL is that of commit b8e8e4a. It took 12 minutes 4 seconds
 on four cores. It drew 30 mutants over all modules and 20 in control logic, and caught 27 of the 30 and 19 of
 the 20, against bars of 26 and 14. It replaced three with others: mutants 4 and 108, which it proved
@@ -136,7 +136,7 @@ mutant  place                               change                              
 105     ``twister_check_store.sv:73``       the west half's ``mark`` loses its reset    no port differs
 ======  ==================================  ==========================================  =========================
 
-We ran the check again on commit 392c3fb, which adds the bench case for mutant 22. It drew the same 50
+The check ran again on commit 392c3fb, which adds the bench case for mutant 22. It drew the same 50
 mutants and gave each the same verdict, except that the malformed run caught 22: 28 of 30 and 19 of 20
 caught, in 10 minutes 20 seconds on four cores. The first draw, run again on that commit, still
 caught 27 of 30 and 17 of 20, with the six survivors above, in 12 minutes 7 seconds on four cores.
@@ -144,8 +144,8 @@ caught 27 of 30 and 17 of 20, with the six survivors above, in 12 minutes 7 seco
 Changes 6, 22 and 105 were made by hand in copies of ``rtl/`` outside the repository. On commit 392c3fb the
 bench was built as ``make random-start`` builds it, with ``--x-initial unique --x-assign unique`` and the port
 logger, and run with the assertions on from zeros, from ones and from three random starts
-(``+verilator+rand+reset+2 +verilator+seed+N`` for N from 1 to 3). We ran sign-off's twelve runs and the four
-cut runs above, and compared each port log with the unchanged RTL's from the same start.
+(``+verilator+rand+reset+2 +verilator+seed+N`` for N from 1 to 3). Sign-off's twelve runs and the four
+cut runs above ran, and each port log was compared with the unchanged RTL's from the same start.
 
 ======================  ==========  ==============================================================
 copy                    runs        result
@@ -185,7 +185,7 @@ copy                    runs        result
   waiting error always goes first. Every packet is still sent, the chains' packets and the errors keep their own
   orders, and only the place of the errors among the other packets changes. The interface leaves that place free
   (*Twister-LDPC interface*, section Output order), and the bench checks the two streams apart, as it allows.
-  The ports do show the change. We ran the malformed run with ``+stalls=short`` and ``+stalls=long`` for seeds 1
+  The ports do show the change. The malformed run ran with ``+stalls=short`` and ``+stalls=long`` for seeds 1
   to 8 on the copy and on the RTL, outside sign-off's runs. All 32 passed, and with long stalls and seed 3 the
   copy sent the same 56 packets in another order from the 15th packet on, with four errors in a row ahead of two
   of chain 1's status packets, which the RTL sent between those errors. The change would also let a long stream

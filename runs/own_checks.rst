@@ -54,7 +54,7 @@ What each check measures
 Figures on route-5
 ------------------
 
-We ran every check on the ECO round's DEF and netlist of ``route-5`` (First routed pass), and the scan shift
+Every check ran on the ECO round's DEF and netlist of ``route-5`` (First routed pass), and the scan shift
 once more on the placed netlist before it. The simulator checks of the RTL ran on the working copy of the
 same day.
 
@@ -125,7 +125,7 @@ run at LANES = 32.
 Figures on route-7
 ------------------
 
-We ran ``make own-checks`` once more on the ECO round's DEF and netlist of ``route-7``, after the stitch ended
+``make own-checks`` ran once more on the ECO round's DEF and netlist of ``route-7``, after the stitch ended
 each chain on a register that reset clears and the grid's via stacks were cut to two rows.
 
 ================  =================================================  ===============  =======
@@ -143,14 +143,14 @@ SLVT share        3.46% of 109,564 cells                             28%        
 ================  =================================================  ===============  =======
 
 The netlist's reset check still fails on ``scan_out`` alone. The chain ends now take a reset, yet some of
-them become unknown again after it, and we have not yet traced which data they load. The interface's control
-outputs are known in every cycle. The check counts ``scan_out`` as a control output, and we keep it so: the
+them become unknown again after it, and which data they load has not yet been traced. The interface's control
+outputs are known in every cycle. The check counts ``scan_out`` as a control output, and it stays counted: the
 miss stands in the open items until the chain ends are traced and mended.
 
 Chain ends after route-7
 ------------------------
 
-We traced each chain of the ``route-7`` netlist from its last flop back through its data input, in the
+Each chain of the ``route-7`` netlist was traced from its last flop back through its data input, in the
 netlist's reset check on the ``single`` case. Six chain ends stayed known in every cycle. Chains 4 and 5
 ended on the input skid's data registers. Reset clears them, but they then load ``in_data`` in every cycle
 in which the skid entry is empty, whether or not a beat is offered. The bench leaves ``in_data`` unknown
@@ -176,9 +176,9 @@ its 12,000) and the other six stayed known. A register that reset clears is ther
 next state must read only values that are known after reset, which the skid's data and the bank's read word
 do not guarantee.
 
-To choose the ends we logged which registers stay known. In the RTL run of ``single``, with a monitor on
+To choose the ends, the runs logged which registers stay known. In the RTL run of ``single``, with a monitor on
 every register bit added to a copy of the bench, 3,616 of the 28,820 bits were known in every cycle after
-reset. On the ``route-7`` netlist we then watched 1,415 reset registers over six of the cases, those of the
+reset. On the ``route-7`` netlist 1,415 reset registers were then watched over six of the cases, those of the
 ingress and egress and of the scheduler's chain states, free list, slot counters and valid lines. All stayed
 known except ``u_egress.capture_pair`` and the input skid's data and output registers.
 
@@ -188,8 +188,8 @@ nearest its own port, and the other flops are shared out by location as before, 
 and 3,603 flops. The stitch stops if the line loses its synchronous reset or has fewer flops than chains,
 and it now writes the stitched netlist for these checks.
 
-We ran the new stitch on the global placement of ``route-7`` and wrote its netlist. For comparison we ran
-the old stitch on the same placement, which gave exactly the chains of ``route-7``, and took both through
+The new stitch ran on the global placement of ``route-7`` and wrote its netlist. For comparison the old
+stitch ran on the same placement, which gave exactly the chains of ``route-7``, and both were taken through
 detailed placement. Distances are taken between cell centres at global placement. The last three rows
 below are timed after detailed placement, on wires estimated from the placement with ideal clocks, at SS
 for setup and FF for hold.
@@ -218,7 +218,7 @@ as the netlist reset check's bad input, on which it was seen to fail with the li
 Figures on route-9
 ------------------
 
-We ran ``make own-checks`` on a copy of the ECO round's DEF and netlist of ``route-9`` (``CHECK_DEF`` and
+``make own-checks`` ran on a copy of the ECO round's DEF and netlist of ``route-9`` (``CHECK_DEF`` and
 ``CHECK_NETLIST`` set to the copy), the first routed layout with the new stitch.
 
 ================  =================================================  ===============  =======
@@ -241,7 +241,7 @@ figures come from OpenROAD's own extraction; the router's extraction of the same
 Model check on route-9
 ----------------------
 
-We ran ``make views`` and then ``make own-checks OWN_CHECKS=model-check`` at commit c43f5e7, on a copy of the
+``make views`` and then ``make own-checks OWN_CHECKS=model-check`` ran at commit c43f5e7, on a copy of the
 ECO round's database, netlist and GDS of ``route-9``, in a build folder of its own, with make told to take
 the copied files as they stood (``-o``). The router wrote the abstract and the extraction in 17 s and each
 corner's model in 14 to 19 s, with four threads. The check took 6 minutes for the three corners, in two
@@ -265,8 +265,8 @@ about 2 ps later than the flat block at every corner, and each port's output arr
 Seen to fail
 ~~~~~~~~~~~~
 
-We wrote SS models of ``route-9`` that are wrong in known ways, each in a router session of its own with
-``flow/views_model.tcl`` and one setting changed, and judged them with ``--model ss=FILE`` in
+SS models of ``route-9`` that are wrong in known ways were written, each in a router session of its own with
+``flow/views_model.tcl`` and one setting changed, and judged with ``--model ss=FILE`` in
 ``MODEL_CHECK_OPTIONS``. A copy of the views' SPEF with 200 nets cut out was judged with ``--spef``.
 
 ==============  ==========================================  ===============================================
@@ -285,7 +285,7 @@ cut SPEF        the views' SPEF less its first 200 nets,    ``FAIL port_timing: 
 Two faults known from other flows did not show in this router. The SS model written with the driving
 cells left in the constraints was the same file, byte for byte, and a fast model written with the slow and
 fast corners loaded together differed only in its minimum period (879 ps for 790). Both passed the check.
-We keep one corner a session and the constraints without driving cells all the same.
+The flow keeps one corner a session and the constraints without driving cells all the same.
 
 Not run
 ~~~~~~~

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is ``route-10`` at commit 2f46bb9. We built and judged it once from a clean checkout of main with an
+Release 1.0 is ``route-10`` at commit 2f46bb9. It was built and judged once from a clean checkout of main with an
 empty build folder, with the sign-off command's release bars, under which nothing may be open.
 
 Run

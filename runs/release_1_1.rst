@@ -3,9 +3,10 @@ Release 1.1
 
 Release 1.1 is ``route-12``, the layout of commit 44b1283, judged at commit 6e0bd8b; the commits between the two
 change only the views' constraints, documents and records. Its design cuts sign-off's workload power at TT from 143.5 to
-121.0 mW (run record *Power recovery*). We ran the whole sign-off with ``--record`` on ``route-12`` in the main
-build folder, and then built and judged it once more from a clean checkout with an empty build folder, under
-the release bars, under which nothing may be open. Both runs ended ``SIGNOFF PASS`` with the same figures.
+121.0 mW (run record *Power recovery*). The whole sign-off ran with ``--record`` on ``route-12`` in the main
+build folder, and the layout was then built and judged once more from a clean checkout with an empty build
+folder, under the release bars, under which nothing may be open. Both runs ended ``SIGNOFF PASS`` with the
+same figures.
 
 Runs
 ----

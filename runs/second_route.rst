@@ -8,7 +8,7 @@ that RTL freeze fixed.
 - The core is fixed at 590.544 x 118.260 um, 438 rows and 1,367 steps of 0.432 um, in place of a size from
   the netlist's area. The die is 594.864 x 122.580 um.
 - The clock root is driven straight from the clock pin. In ``route-7`` the tree builder had put a second
-  root buffer between the pin and our root, and built the tree of LVT buffers, which gave 348 ps of
+  root buffer between the pin and the flow's root, and built the tree of LVT buffers, which gave 348 ps of
   insertion against the limit of 350 ps. The tree is now built of SLVT buffers.
 - Detailed placement moves any lane-group cell that global placement put across the die's centre line back
   into its own half, before legalizing. On the first trial's placement three flops of group 5 lay up to
@@ -117,7 +117,7 @@ gcell is over its whole capacity. Detailed routing took 1.7 minutes and left no 
 Sign-off
 --------
 
-We ran the whole sign-off on a copy of ``route-9``'s files (``-D layout=``), on four cores with
+The whole sign-off ran on a copy of ``route-9``'s files (``-D layout=``), on four cores with
 ``--record``, while the flow went on in its own folder. It took 2 hours 25 minutes, most of it in DRC,
 IR drop and the routing check, and ended ``SIGNOFF FAIL`` with 26 checks passed. The three failures were
 the open rows for DRC, the clocks and the record, each failing because nothing failed under it any more.
@@ -178,7 +178,7 @@ SS, TT and FF, against 10 ps).
 Repeat build
 ------------
 
-We built the layout once more with ``make final`` and ``make views`` from an empty build folder, at a later
+The layout was built once more with ``make final`` and ``make views`` from an empty build folder, at a later
 commit whose changes touch only reports, tests and documents. The ECO round's DEF and netlist came out equal
 to ``route-9``'s byte for byte, and the final reports gave the same figures. The flow's runs therefore repeat
 exactly at eight threads.

@@ -36,7 +36,7 @@ SRAM hold margin
 
 The SRAMs' Liberty views are typical only and give every input a flat 50 ps hold time at every slew. The
 constraints derate the SRAMs' delays by 10%, as sign-off asks of a typical-only view, but no derate touches a
-hold time. We give the SRAM inputs 10% of that hold time, 5 ps, on top of the 5 ps margin that every path keeps
+hold time. The SRAM inputs are given 10% of that hold time, 5 ps, on top of the 5 ps margin that every path keeps
 for flat timing at the array's top, so they are aimed at 10 ps past the 8 ps uncertainty. The flow's own
 constraints give the SRAM clock pins 13 ps of hold uncertainty, against the clock's 8, so that repair holds the
 margin there and nowhere else. The sign-off constraints are unchanged. The reason stands in the specification's
@@ -118,7 +118,7 @@ all hold buffers        8,420        1,483
 ======================  ===========  ============
 
 The chains that end at SRAM inputs grew by 52, as the wider margin there asks. Those that end at other data inputs
-grew by 141, on a tree and placement that differ from ``route-9``'s; we did not trace them one by one.
+grew by 141, on a tree and placement that differ from ``route-9``'s, and were not traced one by one.
 
 The cut through each macro column on the global routes, as in *Second routed pass*:
 
@@ -138,7 +138,7 @@ The clock skew at SS rose from 35.8 to 56.7 ps on the router's extraction, withi
 and the insertion fell from 260.9 to 296.7 ps to 225.6 to 282.3 ps. The layout differs from ``route-9``'s from
 detailed placement on, where the only changed input is the flow's constraints with the SRAM hold uncertainty, so
 the tree is built on another placement. The skew grows at the global routes (22.9 ps after repair, 66.5 ps on
-the global routes, against 16.5 and 53.4 ps on ``route-9``). We did not work on the skew further.
+the global routes, against 16.5 and 53.4 ps on ``route-9``). The skew was not worked on further.
 
 Not checked
 -----------
