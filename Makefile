@@ -61,6 +61,7 @@ taps_settings = TAP_CELL TAP_DISTANCE MACRO_ROW_HALO
 scan_swap_settings =
 global_place_settings = PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS FLOW_SDC
 scan_stitch_settings = SCAN_CHAINS SCAN_STRIPE TAP_CELL
+spares_settings = SPARE_PITCH SPARE_REACH SPARE_SEARCH SPARE_CELLS SPARE_TIE MACRO_ROW_HALO
 detail_place_settings = SIGNAL_LAYERS CLOCK_LAYERS FLOW_SDC TAP_CELL
 constraints = constraints/flow.sdc constraints/func.sdc
 
@@ -90,7 +91,11 @@ $(BUILD_DIR)/7_global_place.odb: $(call stage_inputs,global_place,$(BUILD_DIR)/6
 $(BUILD_DIR)/8_scan_stitch.odb: $(call stage_inputs,scan_stitch,$(BUILD_DIR)/7_global_place.odb)
 	$(call run_layout,scan_stitch)
 
-$(BUILD_DIR)/9_detail_place.odb $(BUILD_DIR)/placed.def $(BUILD_DIR)/placed.v &: $(call stage_inputs,detail_place,$(BUILD_DIR)/8_scan_stitch.odb $(constraints))
+# Spare cells are made once the logic has its places, so that their clusters follow it.
+$(BUILD_DIR)/8_spares.odb: $(call stage_inputs,spares,$(BUILD_DIR)/8_scan_stitch.odb flow/spare_report.tcl)
+	$(call run_layout,spares)
+
+$(BUILD_DIR)/9_detail_place.odb $(BUILD_DIR)/placed.def $(BUILD_DIR)/placed.v &: $(call stage_inputs,detail_place,$(BUILD_DIR)/8_spares.odb $(constraints))
 	$(call run_layout,detail_place)
 
 floorplan: $(BUILD_DIR)/3_pins.odb
@@ -134,10 +139,10 @@ $(BUILD_DIR)/14_final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(call 
 
 # ECO ROUND
 # Sign-off's extraction is an input when it exists, so a new sign-off run brings the round up to date.
-eco_settings = FILL_CELLS TAP_CELL ECO_SPEF_SLOW ECO_SPEF_FAST ECO_HOLD_MARGIN ECO_CLOCK_SLEW ECO_CLOCK_BUFFER
+eco_settings = SPARE_REACH FILL_CELLS TAP_CELL ECO_SPEF_SLOW ECO_SPEF_FAST ECO_HOLD_MARGIN ECO_CLOCK_SLEW ECO_CLOCK_BUFFER
 eco_spef = $(wildcard $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST))
 
-$(BUILD_DIR)/15_eco.odb $(BUILD_DIR)/eco.def $(BUILD_DIR)/eco.v &: $(call stage_inputs,eco,$(BUILD_DIR)/14_final.odb flow/clock_report.tcl $(eco_spef) $(constraints))
+$(BUILD_DIR)/15_eco.odb $(BUILD_DIR)/eco.def $(BUILD_DIR)/eco.v &: $(call stage_inputs,eco,$(BUILD_DIR)/14_final.odb flow/clock_report.tcl flow/spare_report.tcl $(eco_spef) $(constraints))
 	$(call run_layout,eco)
 
 # GDS

@@ -1,10 +1,10 @@
 # CLOCK SINKS
-# Registers behind the gates and the SRAM clock pins all count, the gates themselves do not.
+# Registers behind the gates and the SRAM clock pins all count, the gates themselves and the spare flops do not.
 proc clock_sinks {} {
   set sinks [dict create]
   foreach pin [all_registers -clock_pins] {
-    set cell [get_property [get_property $pin instance] ref_name]
-    if {![string match ICG* $cell]} {
+    set inst [get_property $pin instance]
+    if {![string match ICG* [get_property $inst ref_name]] && ![string match spare_* [get_full_name $inst]]} {
       dict set sinks [get_full_name $pin] $pin
     }
   }

@@ -110,6 +110,19 @@ export SCAN_ORDER_STEP = 2
 # A chain runs through its band in stripes of 20 rows, which keeps most hops within a few microns.
 export SCAN_STRIPE = 5.4
 
+# SPARE CELLS
+# Clusters for metal-only changes, one in each tile of at most this pitch that holds a register. Each holds the
+# functions that the routed netlist uses most, small enough to drive a local net, and one scan flop with its clock
+# tied off. The specification's section Spare cells derives the mix and the pitch.
+export SPARE_PITCH = 26
+export SPARE_REACH = 22
+export SPARE_SEARCH = 4.32
+export SPARE_CELLS = inv0:INVx2_ASAP7_75t_R inv1:INVx2_ASAP7_75t_R buf0:BUFx2_ASAP7_75t_R buf1:BUFx2_ASAP7_75t_R \
+  nand2:NAND2x1_ASAP7_75t_R nor2:NOR2x1_ASAP7_75t_R and2:AND2x2_ASAP7_75t_R or2:OR2x2_ASAP7_75t_R \
+  aoi21:AOI21x1_ASAP7_75t_R oai21:OAI21x1_ASAP7_75t_R ao22:AO22x1_ASAP7_75t_R xor2:XOR2x1_ASAP7_75t_R \
+  flop:SDFHx1_ASAP7_75t_R
+export SPARE_TIE = TIELOx1_ASAP7_75t_R
+
 # PLACEMENT
 export SIGNAL_LAYERS = M2-M7
 export CLOCK_LAYERS = M4-M7

@@ -1,5 +1,5 @@
 source flow/common.tcl
-open_stage 8_scan_stitch
+open_stage 8_spares
 read_constraints
 set block [ord::get_db_block]
 
@@ -67,8 +67,22 @@ check_macros
 # Timing is brought up to date first, so that the check's report holds nothing else.
 estimate_parasitics -placement
 report_tns > /dev/null
+# The spare flops' clocks are tied off, so their clock pins are the only unclocked ones allowed.
 check_setup -verbose > $reports/check_setup.rpt
-if {[file size $reports/check_setup.rpt] > 0} {
+set spare_flops [llength [get_cells -quiet spare_*_flop]]
+set report [open $reports/check_setup.rpt]
+set gaps 0
+while {[gets $report line] >= 0} {
+  if {[regexp {^Warning: There are (\d+) unclocked register/latch pins\.$} $line -> count] && $count == $spare_flops} {
+    continue
+  }
+  if {[regexp {^\s+spare_c\d+_r\d+_flop/CLK$} $line]} {
+    continue
+  }
+  incr gaps
+}
+close $report
+if {$gaps > 0} {
   error "the constraints leave gaps, see $reports/check_setup.rpt"
 }
 

@@ -133,6 +133,10 @@ if {$violations > 0} {
   error "the ECO round's reroute left $violations markers, see $reports/eco_drc.rpt"
 }
 
+# SPARES
+source flow/spare_report.tcl
+report_spares $reports/spares.rpt
+
 save_stage 15_eco
 write_def $build/eco.def
 write_verilog -remove_cells [concat $::env(TAP_CELL) $::env(FILL_CELLS)] $build/eco.v

@@ -18,8 +18,9 @@ set chain_count $::env(SCAN_CHAINS)
 set window $::env(SCAN_ORDER_WINDOW)
 set step_ps $::env(SCAN_ORDER_STEP)
 
+# Spare flops stay off the chains.
 proc is_scan_flop {inst} {
-  return [string match SDFH* [[$inst getMaster] getName]]
+  return [expr {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}]
 }
 
 # The scan inputs on a net, through the buffers and inverters that repair put on it.
