@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Draws the routed block from its DEF as a PNG: the SRAM macros, the standard cells coloured by what they are
-(registers by unit, logic, clock tree, hold buffers), the supply straps on M8 and M9, and the signal pins. Fillers and
+(registers by unit, logic, clock tree, hold buffers, spare cells), the supply straps on M8 and M9, and the signal pins. Fillers and
 taps are left out, so the empty part of each row shows as background. Sizes come from the LEF files."""
 import argparse
 import re
@@ -23,6 +23,7 @@ COLOURS = {
     "logic": (120, 122, 132),
     "clock tree": (250, 250, 250),
     "hold buffer": (230, 70, 70),
+    "spare cells": (255, 60, 220),
 }
 STRAPS = {"M8": (230, 200, 90), "M9": (230, 200, 90)}
 STRAP_ALPHA = 0.28
@@ -56,6 +57,8 @@ def kind_of(name, master):
         return "clock tree"
     if name.startswith("hold"):
         return "hold buffer"
+    if name.startswith("spare_"):
+        return "spare cells"
     group = re.match(r"u_datapath\.group\[(\d)\]\.", name)
     if group:
         return "lane group, even" if int(group.group(1)) % 2 == 0 else "lane group, odd"
@@ -180,6 +183,8 @@ def main():
             image[rows, columns] = CORE
     if unknown:
         fail(f"no LEF size for {', '.join(sorted(unknown)[:5])}")
+    # Spare cells come last and at least three pixels tall, so that their clusters show over the logic.
+    spares = []
     for name, master, x, y, orientation in components:
         kind = kind_of(name, master)
         if kind is None or master.startswith("fakeram"):
@@ -187,9 +192,16 @@ def main():
         w, h = sizes[master]
         if orientation in ("E", "W", "FE", "FW"):
             w, h = h, w
+        counts[kind] += 1
+        if kind == "spare cells":
+            spares.append((x, y, x + w * units, y + h * units))
+            continue
         rows, columns = box(x, y, x + w * units, y + h * units)
         image[rows, columns] = COLOURS[kind]
-        counts[kind] += 1
+    for x1, y1, x2, y2 in spares:
+        rows, columns = box(x1, y1, x2, y2)
+        rows = slice(max(0, rows.start - 1), rows.stop + 1)
+        image[rows, columns] = COLOURS["spare cells"]
     for x1, y1, x2, y2 in macros:
         rows, columns = box(x1, y1, x2, y2)
         image[rows, columns] = MACRO_EDGE

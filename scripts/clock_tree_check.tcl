@@ -71,10 +71,20 @@ proc run_check {} {
 
   # SINKS
   # Every register clock pin and every SRAM clock pin; the clock gates pass the clock on and are not sinks.
+  # Spare flops are no sinks, and their clock must stay on their cluster's tie net.
   set sinks {}
   set macro_sinks 0
+  set spare_flops 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match spare_* [$inst getName]] && [regexp {^SDF} [$master getName]]} {
+      set term [$inst findITerm CLK]
+      if {$term eq "NULL" || [$term getNet] eq "NULL" || ![string match spare_*_low [[$term getNet] getName]]} {
+        fail "spare flop [$inst getName] has its clock off its tie net"
+      }
+      incr spare_flops
+      continue
+    }
     if {[$master isBlock]} {
       set term [$inst findITerm clk]
       incr macro_sinks
@@ -129,6 +139,7 @@ proc run_check {} {
   puts [format "FIGURE clock_insertion_min_ps %.1f" $earliest]
   puts [format "FIGURE clock_skew_ps %.1f" $skew]
   puts "FIGURE clock_sinks [llength $sinks]"
+  puts "FIGURE clock_spare_flops $spare_flops"
 
   # VERDICT
   set misses {}

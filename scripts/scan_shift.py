@@ -22,6 +22,7 @@ BENCH = "tb/twister_scan_tb.sv"
 
 # CHAIN CELLS
 SCAN_FLOP = re.compile(r"^SDFH")
+SPARE = re.compile(r"^spare_")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 
@@ -136,7 +137,7 @@ def trace_chain(chain, netlist):
         kind, item, hop_inversions = hops[0]
         inversions += hop_inversions
         if kind == "port":
-            return length, inversions % 2
+            return length, inversions % 2, visited
         if item in visited:
             fail(f"chain {chain} meets {item} twice")
         visited.add(item)
@@ -215,14 +216,24 @@ def main():
     netlist = read_netlist(snapshot)
     lengths = []
     polarities = []
+    chained = set()
     for chain in range(arguments.chains):
-        length, inverted = trace_chain(chain, netlist)
+        length, inverted, members = trace_chain(chain, netlist)
         lengths.append(length)
         polarities.append(inverted)
+        chained |= members
         print(f"chain {chain} length {length} {'inverting' if inverted else 'non-inverting'} in the netlist")
-    scan_flops = sum(1 for master in netlist[0].values() if SCAN_FLOP.match(master))
+
+    # Spare flops stay off the chains, and every other scan flop is on one.
+    flops = [inst for inst, master in netlist[0].items() if SCAN_FLOP.match(master)]
+    spares = [inst for inst in flops if SPARE.match(inst)]
+    scan_flops = len(flops) - len(spares)
     print(f"FIGURE scan_chained_flops {sum(lengths)}")
     print(f"FIGURE scan_flops {scan_flops}")
+    print(f"FIGURE scan_spare_flops {len(spares)}")
+    chained_spares = sorted(chained.intersection(spares))
+    if chained_spares:
+        fail(f"{len(chained_spares)} spare flops lie on a chain, first {chained_spares[0]}")
     if sum(lengths) != scan_flops:
         fail(f"{scan_flops - sum(lengths)} scan flops lie on no chain")
 
