@@ -792,7 +792,9 @@ also load the flop in function. ASAP7's scan flop (SDFH) has only an inverted
 output, so each hop inverts, and the shift simulation predicts scan_out from
 each chain's length. scan_en also drives
 the test enable of every clock gate, so the gates pass the clock while
-shifting. The macros are not in the chains.
+shifting. The macros are not in the chains, and neither are the spare flops
+(see Spare cells), whose clocks and scan inputs are tied low. The scan check
+counts them apart and fails if one lies on a chain.
 
 
 Floorplan
@@ -963,6 +965,78 @@ out_data[0:15]   south  16    -3.840 to 10.560
 Buses run in bit order from west to east. The pin table ``flow/pins.csv``,
 written by ``flow/make_pins.py``, gives every offset and is one of the
 hand-off views. The floorplan check compares each placed pin with it.
+
+
+Spare cells
+-----------
+
+Once the base layers are on masks, a logic or timing fix can only rewire the
+metal. The block carries clusters of spare cells for such a change. The spare
+stage runs after global placement, so that the clusters follow the logic, and
+the flow keeps them through repair, the clock tree, hold repair, fill and
+routing.
+
+The core is cut into 23 x 5 tiles of 25.68 x 23.65 um, the largest that fit
+a pitch of 26 um. Each tile with free rows gets one cluster, 99 in all, and
+the 16 tiles that lie wholly on macros get none. A cluster takes the least
+crowded point, by placed cell area, within 4.32 um of its tile's centre, so
+that legalizing it pushes little logic aside. A register is then at most half
+a tile's diagonal (17.4 um) plus the 4.32 um from its tile's cluster, and the
+flow stops if a register of the routed block lies more than 22 um from the
+middle of the nearest cluster. The clusters cover the lane groups, the
+scheduler and the centre, the banks' read and write registers in the
+channels and beside the rotators, and the empty rows around them.
+
+The mix follows the routed netlist of ``route-12``, which holds 19,031
+inverters, 8,159 buffers, 28,820 scan flops and, among the two-input gates,
+3,148 AND2, 1,395 OR2, 1,289 NAND2, 906 NOR2 and 989 XOR2. The complex gates
+that synthesis favours (AO32, OAI22, OA332) are built from AOI21, OAI21 and
+AO22, which also makes a 2:1 multiplexer with an inverter. Every spare is RVT
+at a small drive, strong enough for a local net of a few loads, and each
+cluster has its own tie cell.
+
+=========  =================  ===========  ====================================
+function   cell               per cluster  use
+=========  =================  ===========  ====================================
+INV        INVx2              2            polarity, and a delay with a pair
+BUF        BUFx2              2            hold delay, splitting a long net
+NAND2      NAND2x1            1            two-input logic
+NOR2       NOR2x1             1            two-input logic
+AND2       AND2x2             1            enables and qualifiers
+OR2        OR2x2              1            enables and qualifiers
+AOI21      AOI21x1            1            and-or terms
+OAI21      OAI21x1            1            or-and terms
+AO22       AO22x1             1            2:1 multiplexer with an inverter
+XOR2       XOR2x1             1            parity, compare, polarity by select
+SDFH       SDFHx1             1            a register, output QN only
+tie        TIELOx1            1            holds every input of the cluster
+=========  =================  ===========  ====================================
+
+The 99 clusters hold 1,287 spare gates and flops and 99 tie cells, 1,386
+cells with 154.4 um2 of area (``route-13``). That is 0.9% of the block's cell
+area, and the utilization with them is given under Measured figures.
+
+* Instances are named ``spare_cCC_rRR_KIND``, with the tile's column and row
+  and the kind (``inv0``, ``buf1``, ``nand2``, ``flop``, ``tie``), and the
+  report ``spares.rpt`` of the routed block lists each cluster's cells and
+  places.
+* Every input, the flop's clock, data, scan input and scan enable among them,
+  is on the cluster's tie net ``spare_cCC_rRR_low``. Every output is open.
+* The gates, the tie cells and the tie nets are kept from repair (dont_touch).
+  The flops are not, because the tree builder stops on a flop that it may not
+  touch. With its clock tied low a spare flop is no clock sink, and it stays
+  outside the eight scan chains (see Scan).
+
+A metal-only change uses the spares through V1 and M2 to M7, the layers that
+the router uses for signals, and may reroute any net on them. It can insert a
+spare buffer or inverter pair into a hold or slew path, split a long net,
+replace a small cone of next-state logic with spare gates, or add a register
+by wiring a spare flop's clock to a nearby leaf of the tree. It cannot add,
+remove, move or resize a cell, change a cell's threshold flavour, or touch the
+cells' own layers up to M1 and V0, the taps and fill, the power grid's rails
+and straps, the pins or the outline. A cone larger than a cluster draws on the
+neighbouring clusters, at the cost of longer wires, and a new register adds
+load to a leaf of the tree that the tree builder did not plan for.
 
 
 Power grid
