@@ -34,6 +34,11 @@ int-1     Power recovery        global route        -172.7    -8,106.0  +4.3    
 route-11  Power recovery        GDS                 +40.3     0         +7.7        0 (882)   0         69,838       47.02%
 route-12  Power recovery        GDS                 +40.3     0         +7.7        0 (882)   0         69,838       47.02%
 place-4   Function checks       detailed placement  +69.0     0         +10.1       not run   not run   69,838       45.28%
+spare-1   Spare cells           ECO round           +30.9     0         +8.6        not kept  0         69,838       not measured
+spare-2   Spare cells           global route        -6.9      -6.9      +10.2       0 (1898)  not run   69,838       not measured
+spare-3   Spare cells           ECO round           +44.4     0         +8.8        not kept  0         69,838       not measured
+spare-4   Spare cells           GDS                 +59.6     0         +7.1        not kept  0         69,838       not measured
+route-13  Spare cells           GDS                 +33.2     0         +7.4        0 (1265)  0         69,838       47.16%
 ========  ====================  ==================  ========  ========  ==========  ========  ========  ===========  ============
 
 ``place-1`` ran on an older working copy of the RTL than the other runs. The faults that the flow must stop
@@ -42,11 +47,11 @@ on were made once on copies of ``place-3`` (Flow failure checks). The WNS and ho
 count and run time. The clock tree's trials on the placed design are in their own record (Clock
 tree).
 
-``layout.png`` shows ``route-11``: the placement density over the die after routing and fill, with the bank
+``layout.png`` shows ``route-13``: the placement density over the die after routing and fill, with the bank
 stacks at both ends and the check stores inside them. ``block.png``, drawn by ``make block-picture``
-(``scripts/block_picture.py``) from the DEF of ``route-11``, shows the block itself: the SRAMs, the cells coloured
-by unit (registers by unit, other logic grey, clock tree white, hold buffers red), the M8 and M9 supply straps and
-the signal pins. The whole sign-off ran on ``route-9`` and then on ``route-10``, whose run wrote ``signoff.csv``.
+(``scripts/block_picture.py``) from the DEF of ``route-13``, shows the block itself: the SRAMs, the cells coloured
+by unit (registers by unit, other logic grey, clock tree white, hold buffers red, spare cells magenta and drawn
+taller than they are), the M8 and M9 supply straps and the signal pins. The whole sign-off ran on ``route-9`` and then on ``route-10``, whose run wrote ``signoff.csv``.
 The further DRC draws on ``route-10`` and ``route-12`` stand in their own record (DRC draws), and the release run from a clean
 checkout in its own (Release 1.0).
 
@@ -71,3 +76,8 @@ on which the equivalence, scan shift and reset checks ran. Its record (Function 
 function checks of that RTL: sign-off's lock, design, bench, coverage and mutant checks, a second mutant
 draw with seed 2, the directed, store, 32-lane and random-start runs, each survivor, and the two directed
 runs in six passes that catch one survivor and a mutant drawn on a copy. The floorplan check fails on ``place-4``.
+
+``spare-1`` to ``spare-4`` and ``route-13`` are ``route-12`` with spare cells, rebuilt from the spare stage on
+(Spare cells). ``spare-2`` stopped at the global route's setup gate, and ``spare-1`` and ``spare-3`` at the
+ECO round's check of each register's distance to a cluster; their overflow was not kept. ``spare-4`` left the
+spare flops' clock pins open, which sign-off's structure check found. ``route-13`` is release 1.2's layout.
