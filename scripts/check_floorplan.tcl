@@ -224,16 +224,20 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   }
   lappend lengths $length
 }
+# Spare flops stay off the chains and are counted apart.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
     incr scan_flops
   }
 }
 set chained [tcl::mathop::+ {*}$lengths]
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 verdict scan_chains [expr {[llength $lengths] == 8 && [llength $chain_faults] == 0}] [expr {[llength $chain_faults] ? $chain_faults : "lengths $lengths"}]
-verdict scan_coverage [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops in chains"
+verdict scan_coverage [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops in chains, $spare_flops spare flops apart"
 verdict scan_balance [expr {$spread <= 1 + [tcl::mathfunc::max {*}$lengths] / 100}] "lengths differ by $spread"
 
 # LANE GROUPS
