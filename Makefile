@@ -392,7 +392,7 @@ pins:
 	python3 flow/make_pins.py flow/pins.csv
 
 # MODEL AND VECTORS
-.PHONY: model-test cases bench bench32 directed store-check random-start wrap ci-install ci-function
+.PHONY: model-test cases bench bench32 directed store-check random-start wrap ci-install ci-function mutant-cases
 
 model-test:
 	python3 -m pytest -q model
@@ -411,7 +411,7 @@ ci-function:
 # BENCH
 # Sign-off's bench writes its own model of the kit's clock-gate cell, so these builds read the kit's
 # sequential cell models where they lie. build_bench compiles the bench into a folder ($(1)) with extra
-# options ($(2)). run_bench runs its tests ($(2)) with plusargs ($(3)) and fails unless each ends in BENCH PASS.
+# options ($(2)), from other RTL files if $(3) names them. run_bench runs its tests ($(2)) with plusargs ($(3)) and fails unless each ends in BENCH PASS.
 BENCH_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # The 32-lane and directed builds also bind a check into the check store that fails a staging read of a
@@ -425,7 +425,7 @@ define build_bench
 	@mkdir -p $(1)
 	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 $(2) \
 	  --top-module twister_tb --Mdir $(1)/obj -o bench \
-	  $(BENCH_CELLS) $(wildcard tb/models/*.sv) $(RTL_FILES) tb/twister_tb.sv \
+	  $(BENCH_CELLS) $(wildcard tb/models/*.sv) $(if $(3),$(3),$(RTL_FILES)) tb/twister_tb.sv \
 	  > $(1)/compile.log 2>&1 || { tail -20 $(1)/compile.log; exit 1; }
 endef
 
@@ -466,6 +466,27 @@ directed:
 	$(call run_bench,$(DIRECTED_DIR),$(DIRECTED_TESTS),)
 	@echo "== directed runs on chains moved by one each pass, $(DIRECTED_MOVED_PASSES) passes"
 	$(call run_bench,$(DIRECTED_DIR),$(DIRECTED_MOVED_TESTS),+passes=$(DIRECTED_MOVED_PASSES))
+
+# MUTANT CASES
+# Survivors of sign-off's mutant draws that a directed run catches. Each is applied to a copy of the RTL by its
+# patch in tests/mutants, and the bench built on the copy must end that run in BENCH FAIL, where make directed
+# passes it on the RTL. A copy that passes, or a patch that no longer applies, fails the target.
+MUTANT_DIR = build/mutants
+MUTANT_CASES = seed2_106 seed2_110
+mutant_run_seed2_106 = +test=malformed +passes=$(DIRECTED_MOVED_PASSES)
+mutant_run_seed2_110 = +test=restart +passes=$(DIRECTED_MOVED_PASSES)
+mutant_files = $(addprefix $(MUTANT_DIR)/$(1)/,$(RTL_FILES))
+
+mutant-cases: $(addprefix mutant-case-,$(MUTANT_CASES))
+
+mutant-case-%:
+	@echo "== mutant $* under $(mutant_run_$*)"
+	@python3 scripts/mutant_copy.py tests/mutants/$*.patch $(MUTANT_DIR)/$* > /dev/null
+	$(call build_bench,$(MUTANT_DIR)/$*/bench,$(BENCH_CHECKS),$(call mutant_files,$*))
+	@$(MUTANT_DIR)/$*/bench/obj/bench +verilator+quiet $(mutant_run_$*) > $(MUTANT_DIR)/$*/bench/run.log 2>&1; \
+	last=$$(tail -n 1 $(MUTANT_DIR)/$*/bench/run.log); \
+	echo "mutant $*: $$last"; \
+	case "$$last" in "BENCH FAIL "*) ;; *) echo "mutant $* is not caught"; exit 1;; esac
 
 # STORE CHECK
 # Sign-off's twelve runs with the bench checks bound. Each run must end in BENCH PASS, and in each run that
