@@ -558,10 +558,12 @@ wrap: $(WRAP_DIR)/cases/wrap/input.hex
 	$(call run_bench,$(WRAP_DIR),wrap,+cases=$(WRAP_DIR)/cases +max_cycles=25000000)
 
 # PACKAGES
-# Continuous integration starts from a bare machine image: the model tests need pytest. The system Python
-# takes no packages from pip, so the distribution's package comes first.
+# Continuous integration starts from a bare machine image: the model tests need pytest, and the mutant copies need
+# patch. The system Python takes no packages from pip, so the distribution's package comes first.
 ci-install:
 	@python3 -c 'import pytest' 2>/dev/null || \
 	  { apt-get update -q && DEBIAN_FRONTEND=noninteractive apt-get install -y -q python3-pytest; } || \
 	  python3 -m pip install --quiet --user pytest
 	@python3 -c 'import pytest; print("pytest", pytest.__version__)'
+	@command -v patch > /dev/null || { apt-get update -q && DEBIAN_FRONTEND=noninteractive apt-get install -y -q patch; }
+	@patch --version | head -n 1
