@@ -48,7 +48,8 @@ stacks at both ends and the check stores inside them. ``block.png``, drawn by ``
 by unit (registers by unit, other logic grey, clock tree white, hold buffers red), the M8 and M9 supply straps and
 the signal pins. The whole sign-off ran on ``route-9`` and then on ``route-10``, whose run wrote ``signoff.csv``.
 The further DRC draws on ``route-10`` and ``route-12`` stand in their own record (DRC draws), and the release run from a clean
-checkout in its own (Release 1.0).
+checkout in its own (Release 1.0). The answers to the mutant survivors of the draws on commit 44b1283, bench runs on
+patched copies of the RTL and proofs that ended undecided, stand in their own record (Mutant answers).
 
 ``lane-1`` to ``lane-3``, ``int-1`` and ``route-11`` are the layouts of release 1.1's power recovery, with
 the slot-gated v2c store, the control gates and the channel blockages (Power recovery). The whole sign-off on
