@@ -22,3 +22,7 @@ export ROUTE_CLOCK_STEP = tools/route_clock.tcl
 
 # Before a corner model is written, the router's timer is set to read gates as sign-off does.
 export VIEW_TIMING_STEP = tools/view_timing.tcl
+
+# The metal-only ECO stage routes its patched nets with the router's own options, and checks their wiring with its
+# own command.
+export ECO_ROUTE_STEP = tools/eco_route.tcl
