@@ -207,6 +207,46 @@ $(VIEWS)/twister_%.sdc: $(call stage_inputs,views_sdc,$(BUILD_DIR)/15_eco.odb $(
 views: $(addprefix $(VIEWS)/,twister.lef twister.gds twister.v twister.spef twister_pins.csv twister_func.sdc twister_shift.sdc) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/twister_$(corner).lib)
 
+# METAL-ONLY ECO
+# A patch in eco/NAME is wired into the free spare cells of a routed base layout, and only the nets that it
+# touches are routed again. The patched layout gets a folder of its own whose files are named as in the main
+# build, so that its GDS, the reports and parasitics of both modes, and its views come from the rules above.
+# Outputs of an earlier run are removed first, so that a failed patch leaves nothing to judge.
+.PHONY: eco
+ECO_NAME ?= hold
+ECO_BASE ?= $(BUILD_DIR)
+ECO_PATCH ?= eco/$(ECO_NAME)
+ECO_DIR = build/eco/$(ECO_NAME)
+eco_metal_settings = ECO_NAME ECO_BASE SIGNAL_LAYERS CLOCK_LAYERS FILL_CELLS TAP_CELL CELL_LEFS ECO_ROUTE_STEP
+
+$(ECO_DIR)/settings/%.txt: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(foreach name,$($*_settings),"$(name)=$($(name))") > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The folder's own make, which builds its views, knows the stage's outputs as finished files.
+ifneq ($(ECO_DIR),$(BUILD_DIR))
+$(ECO_DIR)/15_eco.odb $(ECO_DIR)/eco.def $(ECO_DIR)/eco.v &: $(call hashed,flow/eco_metal.tcl flow/eco_patch.py flow/common.tcl $(ECO_ROUTE_STEP) \
+  $(ECO_PATCH)/patch.v $(ECO_PATCH)/patch.pins $(ECO_BASE)/15_eco.odb $(ECO_BASE)/eco.def $(constraints)) $(ECO_DIR)/settings/eco_metal.txt
+	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports $(ECO_DIR)/synth
+	@rm -f $(ECO_DIR)/15_eco.odb $(ECO_DIR)/eco.def $(ECO_DIR)/eco.v $(ECO_DIR)/eco.gds
+	@echo "== eco_metal $(ECO_NAME) on $(ECO_BASE)"
+	@start=$$(date +%s); \
+	python3 flow/eco_patch.py plan --patch $(ECO_PATCH) --lef $(CELL_LEFS) --out $(ECO_DIR)/plan.txt || exit 1; \
+	BUILD_DIR=$(ECO_DIR) ECO_NAME=$(ECO_NAME) ECO_BASE_DB=$(ECO_BASE)/15_eco.odb ECO_PLAN=$(ECO_DIR)/plan.txt \
+	  $(LAYOUT) flow/eco_metal.tcl > $(ECO_DIR)/logs/eco_metal.log 2>&1 || { tail -40 $(ECO_DIR)/logs/eco_metal.log; exit 1; }; \
+	python3 flow/eco_patch.py rerouted --base $(ECO_BASE)/eco.def --eco $(ECO_DIR)/eco.def --out $(ECO_DIR)/reports/eco_rerouted.txt \
+	  > $(ECO_DIR)/logs/eco_rerouted.log 2>&1 || { cat $(ECO_DIR)/logs/eco_rerouted.log; exit 1; }; \
+	tee -a $(ECO_DIR)/reports/eco_metal.txt < $(ECO_DIR)/logs/eco_rerouted.log; \
+	cp $(ECO_BASE)/synth/twister.v $(ECO_DIR)/synth/twister.v; \
+	echo "eco_metal $$(( $$(date +%s) - start )) s" | tee -a $(ECO_DIR)/logs/times.txt
+endif
+
+eco: $(ECO_DIR)/15_eco.odb
+	@$(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE) \
+	  -o $(ECO_DIR)/15_eco.odb -o $(ECO_DIR)/eco.def -o $(ECO_DIR)/eco.v \
+	  $(ECO_DIR)/eco.gds $(ECO_DIR)/reports/final_func_summary.rpt $(ECO_DIR)/reports/final_shift_summary.rpt views
+
 # MODEL CHECK
 # Each corner's model against the flat routed block with the same parasitics and constraints, port by port.
 MODEL_CHECK_DIR ?= $(CHECKS_DIR)/model
