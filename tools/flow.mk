@@ -64,3 +64,7 @@ mutant-proof-%:
 mutant-control-%:
 	@echo "== control mutant $* against the RTL"
 	@$(call mutant_proof,$*,different)
+
+# The metal-only ECO stage routes its patched nets with the router's own options, and checks their wiring with its
+# own command.
+export ECO_ROUTE_STEP = tools/eco_route.tcl
