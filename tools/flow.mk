@@ -13,6 +13,10 @@ equivalence: $(BUILD_DIR)/placed.v $(BUILD_DIR)/synth/twister.v
 	python3 tools/eqcheck_job.py --threads $(THREADS) --netlist $< --stages $(BUILD_DIR)/synth/stages \
 	  --folder $(BUILD_DIR)/equivalence $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) $(RTL_FILES)
 
+# The same check for any netlist: it takes --netlist, --stages, --folder, each --lib and the RTL files, and passes
+# only when the proof does. The trial ECOs' netlist checks call it.
+CHECK_EQUIVALENCE = python3 tools/eqcheck_job.py --threads $(THREADS)
+
 # ROUTER OPTIONS
 # The router's tree builder takes the skew bound and may copy clock gates, by options of its own.
 export CLOCK_TREE_TOOL_OPTIONS = -max_skew $(CLOCK_MAX_SKEW) -clone_clock_gates
