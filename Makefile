@@ -162,6 +162,9 @@ $(REPORTS)/final_shift_summary.rpt: $(call stage_inputs,report_final,$(BUILD_DIR
 route: $(BUILD_DIR)/13_detail_route.odb
 final: $(BUILD_DIR)/final.gds $(BUILD_DIR)/eco.gds $(REPORTS)/final_func_summary.rpt $(REPORTS)/final_shift_summary.rpt
 
+# TRIAL ECOS
+include eco/function/eco.mk
+
 # HAND-OFF VIEWS
 # The array's owner gets the routed block of the ECO round as an abstract, three corner models, the netlist, its
 # parasitics, the constraints of both modes, the GDS and the pin order, all in one folder.
