@@ -56,19 +56,23 @@ eco-function-rules:
 	python3 scripts/eco_cone.py --check-rules --libs "$(SLOW_LIBS)"
 
 # NETLIST CHECK
-# The patch is applied to the base's routed netlist as a netlist edit, and the result is proved equal to the
-# changed RTL. The base's netlist against the changed RTL must fail.
-$(ECO_FUNCTION)/netlist/eco.v: $(ECO_FUNCTION_BASE_NETLIST) eco/function/patch.v eco/function/patch.pins scripts/eco_netlist.py
+# The patch is applied to a netlist of the base layout as a netlist edit, and the result is proved equal to the
+# changed RTL. The routed netlist is the default; ECO_FUNCTION_BASE_NETLIST=$(ECO_FUNCTION_BASE)/placed.v takes the
+# placed one. The unpatched netlist against the changed RTL must fail.
+ECO_FUNCTION_CHECKED = $(ECO_FUNCTION)/netlist/$(notdir $(ECO_FUNCTION_BASE_NETLIST))
+ECO_FUNCTION_CHECK_NAME = $(basename $(notdir $(ECO_FUNCTION_BASE_NETLIST)))
+eco_function_equivalence = $(CHECK_EQUIVALENCE) --stages $(ECO_FUNCTION)/rtl_synth/stages \
+	  $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) $(ECO_FUNCTION_RTL)
+
+$(ECO_FUNCTION_CHECKED): $(ECO_FUNCTION_BASE_NETLIST) eco/function/patch.v eco/function/patch.pins scripts/eco_netlist.py
 	@mkdir -p $(@D)
 	python3 scripts/eco_netlist.py --netlist $< --patch eco/function/patch.v --pins eco/function/patch.pins \
 	  --name function --out $@
 
-eco-function-netlist: $(ECO_FUNCTION)/netlist/eco.v
+eco-function-netlist: $(ECO_FUNCTION_CHECKED)
 
-eco-function-equivalence: $(ECO_FUNCTION)/netlist/eco.v $(ECO_FUNCTION)/rtl_synth/twister.v
-	$(CHECK_EQUIVALENCE) --netlist $< --stages $(ECO_FUNCTION)/rtl_synth/stages --folder $(ECO_FUNCTION)/equivalence \
-	  $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) $(ECO_FUNCTION_RTL)
+eco-function-equivalence: $(ECO_FUNCTION_CHECKED) $(ECO_FUNCTION)/rtl_synth/twister.v
+	$(eco_function_equivalence) --netlist $< --folder $(ECO_FUNCTION)/equivalence_$(ECO_FUNCTION_CHECK_NAME)
 
 eco-function-base-equivalence: $(ECO_FUNCTION_BASE_NETLIST) $(ECO_FUNCTION)/rtl_synth/twister.v
-	$(CHECK_EQUIVALENCE) --netlist $< --stages $(ECO_FUNCTION)/rtl_synth/stages --folder $(ECO_FUNCTION)/equivalence_base \
-	  $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) $(ECO_FUNCTION_RTL)
+	$(eco_function_equivalence) --netlist $< --folder $(ECO_FUNCTION)/equivalence_base_$(ECO_FUNCTION_CHECK_NAME)
