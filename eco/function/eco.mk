@@ -61,7 +61,10 @@ eco-function-rules:
 # placed one. The unpatched netlist against the changed RTL must fail.
 ECO_FUNCTION_CHECKED = $(ECO_FUNCTION)/netlist/$(notdir $(ECO_FUNCTION_BASE_NETLIST))
 ECO_FUNCTION_CHECK_NAME = $(basename $(notdir $(ECO_FUNCTION_BASE_NETLIST)))
-eco_function_equivalence = $(CHECK_EQUIVALENCE) --stages $(ECO_FUNCTION)/rtl_synth/stages \
+# The checker's hints come from the base's synthesis, whose netlist is the one checked but for the patch. With the
+# changed RTL's synthesis as hints, the check of route-12's routed netlist paired no register and ended without an
+# answer.
+eco_function_equivalence = $(CHECK_EQUIVALENCE) --stages $(ECO_FUNCTION_BASE)/synth/stages \
 	  $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) $(ECO_FUNCTION_RTL)
 
 $(ECO_FUNCTION_CHECKED): $(ECO_FUNCTION_BASE_NETLIST) eco/function/patch.v eco/function/patch.pins scripts/eco_netlist.py
@@ -71,8 +74,8 @@ $(ECO_FUNCTION_CHECKED): $(ECO_FUNCTION_BASE_NETLIST) eco/function/patch.v eco/f
 
 eco-function-netlist: $(ECO_FUNCTION_CHECKED)
 
-eco-function-equivalence: $(ECO_FUNCTION_CHECKED) $(ECO_FUNCTION)/rtl_synth/twister.v
+eco-function-equivalence: $(ECO_FUNCTION_CHECKED) $(ECO_FUNCTION)/rtl/stamp
 	$(eco_function_equivalence) --netlist $< --folder $(ECO_FUNCTION)/equivalence_$(ECO_FUNCTION_CHECK_NAME)
 
-eco-function-base-equivalence: $(ECO_FUNCTION_BASE_NETLIST) $(ECO_FUNCTION)/rtl_synth/twister.v
+eco-function-base-equivalence: $(ECO_FUNCTION_BASE_NETLIST) $(ECO_FUNCTION)/rtl/stamp
 	$(eco_function_equivalence) --netlist $< --folder $(ECO_FUNCTION)/equivalence_base_$(ECO_FUNCTION_CHECK_NAME)
