@@ -34,6 +34,7 @@ int-1     Power recovery        global route        -172.7    -8,106.0  +4.3    
 route-11  Power recovery        GDS                 +40.3     0         +7.7        0 (882)   0         69,838       47.02%
 route-12  Power recovery        GDS                 +40.3     0         +7.7        0 (882)   0         69,838       47.02%
 place-4   Function checks       detailed placement  +69.0     0         +10.1       not run   not run   69,838       45.28%
+eco-b     Trial ECO b           GDS                 +59.6     0         +7.1        not run   0         69,838       47.18%
 ========  ====================  ==================  ========  ========  ==========  ========  ========  ===========  ============
 
 ``place-1`` ran on an older working copy of the RTL than the other runs. The faults that the flow must stop
@@ -71,3 +72,7 @@ on which the equivalence, scan shift and reset checks ran. Its record (Function 
 function checks of that RTL: sign-off's lock, design, bench, coverage and mutant checks, a second mutant
 draw with seed 2, the directed, store, 32-lane and random-start runs, each survivor, and the two directed
 runs in six passes that catch one survivor and a mutant drawn on a copy. The floorplan check fails on ``place-4``.
+
+``eco-b`` is trial ECO b, a change of the egress port enable's next state put into the spare cells of the
+``route-13`` candidate by the metal-only ECO stage, with the base's placement and cells frozen. Its DRC figure
+is the router's marker count after the reroute (Trial ECO b (function)).

@@ -1,0 +1,145 @@
+Trial ECO b (function)
+======================
+
+Trial ECO b changes the next state of one register of the reset tree and puts the change into the routed
+``route-13`` with its spare cells alone. The egress port enable (``u_reset.egress_enable``) now also waits for
+the trunk register, ``egress_enable <= ~reset_pin & ~reset_trunk``, so out_valid can rise only in the cycle in
+which the regions leave reset, one cycle later than before. In reset the enable still falls one cycle after the
+pin register, as before. The change is a trial: it is not released and never goes into ``rtl/``. It stands as
+``eco/function/rtl.patch``, which ``make eco-function-rtl`` applies to a copy of the RTL in
+``build/eco/function/rtl``, with a description of that copy beside it for sign-off.
+
+The base is the ``route-13`` candidate that main's working tree built at 10:11 UTC on 2026-12-21, before it was
+committed, copied into ``build/route13`` (``eco.def`` sha256 d144f9ab5d67709a..., ``eco.v`` 162261a665d0b836...,
+``15_eco.odb`` dd7c122adf8220d1...). If route-13 is rebuilt, the patch and the runs below have to be repeated.
+
+Patch
+-----
+
+``make eco-function-synth`` synthesized the changed copy as the synth target does, into
+``build/eco/function/rtl_synth``: 76,583 cells against the base's 76,646, with the same 28,820 registers. The
+changed register is now named ``u_reset.egress_enable$_SDFF_PP0_`` (``$_DFF_P_`` in the base), since synthesis
+reads the new term as a synchronous reset.
+
+``make eco-function-patch`` (``scripts/eco_cone.py``) then wrote ``eco/function/patch.v`` and ``patch.pins``:
+
+- It cuts both syntheses at register, clock-gate and macro outputs and input ports (31,425 start points), and
+  compares all 60,795 end points (register and clock-gate inputs, macro inputs, output ports) over four rounds
+  of 256 random start values, with register names taken without their kind suffix. Exactly one end point
+  differed: ``u_reset.egress_enable/D``.
+- The cone of that D pin in the new netlist, back to register outputs, ports and constants, is one gate: an
+  ``AND2x2`` of the QN outputs of ``u_reset.reset_pin`` and ``u_reset.reset_trunk``.
+- Each gate of a cone is mapped by hand-written rules onto the spare functions: a gate whose function has a
+  spare keeps it, others become two to four spare gates (AND3 into two AND2, AO21 into one AO22, and so on).
+  Here the AND2 maps onto itself. The script reads back the written ``patch.v`` and proves it equal to the cone
+  over all four input values.
+- The base names come from the base DEF through the register pins: the inputs join the nets on
+  ``u_reset.reset_pin$_DFF_P_/QN`` and ``u_reset.reset_trunk$_DFF_P_/QN``, and the output takes
+  ``u_reset.egress_enable$_DFF_P_/D``.
+- In the base, that D pin was driven through an inverter pair that repair had added (``_093511_`` and
+  ``rebuffer151``). ``rebuffer151`` (INVx1) fed nothing else, so it is dead after the patch. It is left in
+  place with its output net ``net151`` open, and listed here; ``_093511_`` still drives the trunk register.
+
+The rules for functions without a spare are not used by this patch. ``make eco-function-rules`` proved every
+rule, and every direct mapping, on each of the 315 library cells of those functions over all their input
+values. Both checks were seen to fail on a bad input: with AND3's last step turned into an OR2 the rules check
+reported 9 AND3 cells different, and ``eco_cone.py --verify`` on a copy of the patch with an OR2 for the AND2
+reported ``proof for u_reset.egress_enable: DIFFERENT over all 4 input values`` and exit 1.
+
+Netlist check
+-------------
+
+The patch was applied to netlists of route-13 as a netlist edit (``scripts/eco_netlist.py``, ``make
+eco-function-equivalence``), and the result compared with the changed RTL by the equivalence checker, with the
+scan enable held low. Only exit 0 counts as a pass.
+
+==========================================  ===========================  =====================================
+Netlist                                     Checker's hints              Result
+==========================================  ===========================  =====================================
+route-12 routed (``eco.v``) with the patch  changed RTL's synthesis      no answer (exit 2), 17 min
+route-13 placed (``placed.v``) with patch   base's synthesis             equivalent (exit 0), about 1 min
+route-13 routed (``eco.v``) with the patch  base's synthesis             no answer (exit 2), 19 min
+route-13 routed, with the patch             base's synthesis, copied     no answer (exit 2), 23 min
+                                            clock gates allowed
+route-13 placed, without the patch          base's synthesis             no answer (exit 2), 18 min
+==========================================  ===========================  =====================================
+
+The placed netlist with the patch passed::
+
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free
+    (not paired one to one), assuming inputs held at constants: scan_en=0
+
+The same netlist without the patch did not pass, though the checker gave no answer rather than a difference.
+Its report named 27 points that differ and no trace that shows one at a port.
+
+On the routed netlists the checker left 23,389 of the candidate's registers without a partner and ended without
+an answer, as on ``route-10`` (run record *Third routed pass*). Letting it pair registers behind the copies of
+clock gates that the tree builder makes changed nothing, so the cause is not those copies, and it was not
+found. The proof of the patch before layout therefore rests on the placed netlist, whose registers and their D
+and QN pins are those of the routed one. Sign-off's equiv and rtl checks below prove the patched routed layout.
+The hints matter on the placed netlist: with the changed RTL's synthesis as hints, whose gate names differ from
+the checked netlist's, the same check was still searching after 10 minutes and was stopped, so ``make
+eco-function-equivalence`` takes the base's.
+
+Layout
+------
+
+``make eco ECO_NAME=function ECO_BASE=build/route13 THREADS=4`` ran the metal-only stage in 122 s and then the
+GDS, both modes' reports and the views. The stage's report (``reports/eco_metal.txt``)::
+
+    gate             spare                    function         x         y  target_x  target_y  distance
+    g_091115         spare_c11_r03_and2       AND2       298.566    87.075   286.152    81.855    17.634
+    ECO nets rerouted: 5 of 96346 (1 new), 0 removed
+
+=====================  ===================  ========  ============================================
+Patch gate             Spare                Function  Distance (Manhattan, centre to centre)
+=====================  ===================  ========  ============================================
+g_091115 (AND2x2)      spare_c11_r03_and2   AND2      17.6 um from its pins' mean place;
+                                                      45.7 um to reset_pin, 36.8 um to reset_trunk,
+                                                      37.9 um to egress_enable
+=====================  ===================  ========  ============================================
+
+The spare lies in the tile above the reset registers, since the pin register sits near the north edge. The
+routed lengths of the touched nets (``scripts/def_net_lengths.py`` on both DEFs):
+
+=========================================  =========  ========  ========
+Net                                        Base (um)  ECO (um)  Added
+=========================================  =========  ========  ========
+eco_function_u_reset_egress_enable_D (new) none       39.05     39.05
+_028688_ (trunk QN)                        15.67      51.96     36.30
+_028807_ (pin QN)                          30.44      50.13     19.69
+net151 (dead inverter's output)            1.21       0         -1.21
+spare_c11_r03_low (tie net)                6.75       6.73      -0.02
+=========================================  =========  ========  ========
+
+The longest new wire is the patch's output net, 39.05 um from the spare to the enable's D pin. The router found
+no marker and no wiring fault, and changed no cell. On the router's extraction the enable's D pin went from
+613.4 to 590.6 ps of setup slack at SS and from 55.8 to 66.5 ps of hold slack at FF. The flow's final reports
+read the same as the base's: setup +59.6 ps, hold +7.1 ps in the functional mode.
+
+Sign-off
+--------
+
+``signoff run signoff/eco_function.toml --only equiv,rtl,frozen,drc,lvs,slack -j 4 --out
+build/signoff/eco_function -D base=build/route13``. The configuration takes the design's Verilog from the
+changed copy, ``files.synth`` from its synthesis, and freezes the base's DEF: base layers, pins, pin order,
+outline and placement, with no exception::
+
+    PASS  equiv        6 of 6 items passed, 274 s
+    PASS  rtl          6 of 6 items passed, 505 s
+    PASS  frozen       5 of 5 items passed, 680 s
+    PASS  lvs          7 of 7 items passed, 998 s
+    PENDING
+
+Not checked
+-----------
+
+- The bench did not run on the changed RTL, nor gate-level simulation on the patched netlist. The change moves
+  the first output after reset by one cycle, which the bench's reset cases may see.
+- Sign-off ran only the six checks above: not power, IR drop, clocks, electrical, routing, antenna or
+  structure. The last may list ``net151``, which the patch leaves without a load.
+- The project's own checks (scan shift, four-state reset, clock tree) did not run on the patched layout. The
+  patch touches no scan connection.
+- The mapping rules for functions without a spare are proved on the library cells but were not used in a
+  layout.
+- The base is a route-13 candidate from an uncommitted working tree.
