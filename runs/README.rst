@@ -34,7 +34,7 @@ int-1     Power recovery        global route        -172.7    -8,106.0  +4.3    
 route-11  Power recovery        GDS                 +40.3     0         +7.7        0 (882)   0         69,838       47.02%
 route-12  Power recovery        GDS                 +40.3     0         +7.7        0 (882)   0         69,838       47.02%
 place-4   Function checks       detailed placement  +69.0     0         +10.1       not run   not run   69,838       45.28%
-eco-b     Trial ECO b           GDS                 +59.6     0         +7.1        not run   0         69,838       47.18%
+eco-b     Trial ECO b           GDS                 +33.2     0         +7.4        not run   0         69,838       47.16%
 ========  ====================  ==================  ========  ========  ==========  ========  ========  ===========  ============
 
 ``place-1`` ran on an older working copy of the RTL than the other runs. The faults that the flow must stop

@@ -9,9 +9,12 @@ pin register, as before. The change is a trial: it is not released and never goe
 ``eco/function/rtl.patch``, which ``make eco-function-rtl`` applies to a copy of the RTL in
 ``build/eco/function/rtl``, with a description of that copy beside it for sign-off.
 
-The base is the ``route-13`` candidate that main's working tree built at 10:11 UTC on 2026-12-21, before it was
-committed, copied into ``build/route13`` (``eco.def`` sha256 d144f9ab5d67709a..., ``eco.v`` 162261a665d0b836...,
-``15_eco.odb`` dd7c122adf8220d1...). If route-13 is rebuilt, the patch and the runs below have to be repeated.
+The base is the final ``route-13`` candidate, built by main's working tree at 10:31 UTC on 2026-12-21 with the
+spare flops' clocks tied, and copied into ``build/route13`` (sha256 of ``eco.def`` f2ae5b628474a86e...,
+``eco.v`` c41661bb0ced7368..., ``15_eco.odb`` fdfba3fe21ef14a8..., ``placed.v`` 5bf34529da231cba...). A first
+pass ran on the candidate of 10:11 and gave the same patch, the same spare and the same five rerouted nets. The
+netlist checks marked below ran on that earlier candidate. If route-13 is rebuilt, the patch and the runs have
+to be repeated.
 
 Patch
 -----
@@ -56,12 +59,13 @@ scan enable held low. Only exit 0 counts as a pass.
 ==========================================  ===========================  =====================================
 Netlist                                     Checker's hints              Result
 ==========================================  ===========================  =====================================
+route-13 placed (``placed.v``) with patch   base's synthesis             equivalent (exit 0), 1.5 min
 route-12 routed (``eco.v``) with the patch  changed RTL's synthesis      no answer (exit 2), 17 min
-route-13 placed (``placed.v``) with patch   base's synthesis             equivalent (exit 0), about 1 min
-route-13 routed (``eco.v``) with the patch  base's synthesis             no answer (exit 2), 19 min
-route-13 routed, with the patch             base's synthesis, copied     no answer (exit 2), 23 min
+route-13 (10:11) placed with the patch      base's synthesis             equivalent (exit 0), about 1 min
+route-13 (10:11) routed with the patch      base's synthesis             no answer (exit 2), 19 min
+route-13 (10:11) routed with the patch      base's synthesis, copied     no answer (exit 2), 23 min
                                             clock gates allowed
-route-13 placed, without the patch          base's synthesis             no answer (exit 2), 18 min
+route-13 (10:11) placed without the patch   base's synthesis             no answer (exit 2), 18 min
 ==========================================  ===========================  =====================================
 
 The placed netlist with the patch passed::
@@ -69,8 +73,8 @@ The placed netlist with the patch passed::
     Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free
     (not paired one to one), assuming inputs held at constants: scan_en=0
 
-The same netlist without the patch did not pass, though the checker gave no answer rather than a difference.
-Its report named 27 points that differ and no trace that shows one at a port.
+The placed netlist of the earlier candidate without the patch did not pass, though the checker gave no answer
+rather than a difference. Its report named 27 points that differ and no trace that shows one at a port.
 
 On the routed netlists the checker left 23,389 of the candidate's registers without a partner and ended without
 an answer, as on ``route-10`` (run record *Third routed pass*). Letting it pair registers behind the copies of
@@ -84,19 +88,19 @@ eco-function-equivalence`` takes the base's.
 Layout
 ------
 
-``make eco ECO_NAME=function ECO_BASE=build/route13 THREADS=4`` ran the metal-only stage in 122 s and then the
+``make eco ECO_NAME=function ECO_BASE=build/route13 THREADS=4`` ran the metal-only stage in 81 s and then the
 GDS, both modes' reports and the views. The stage's report (``reports/eco_metal.txt``)::
 
     gate             spare                    function         x         y  target_x  target_y  distance
-    g_091115         spare_c11_r03_and2       AND2       298.566    87.075   286.152    81.855    17.634
-    ECO nets rerouted: 5 of 96346 (1 new), 0 removed
+    g_091115         spare_c11_r03_and2       AND2       298.566    87.075   285.306    82.545    17.790
+    ECO nets rerouted: 5 of 95282 (1 new), 0 removed
 
 =====================  ===================  ========  ============================================
 Patch gate             Spare                Function  Distance (Manhattan, centre to centre)
 =====================  ===================  ========  ============================================
-g_091115 (AND2x2)      spare_c11_r03_and2   AND2      17.6 um from its pins' mean place;
+g_091115 (AND2x2)      spare_c11_r03_and2   AND2      17.8 um from its pins' mean place;
                                                       45.7 um to reset_pin, 36.8 um to reset_trunk,
-                                                      37.9 um to egress_enable
+                                                      38.0 um to egress_enable
 =====================  ===================  ========  ============================================
 
 The spare lies in the tile above the reset registers, since the pin register sits near the north edge. The
@@ -105,17 +109,17 @@ routed lengths of the touched nets (``scripts/def_net_lengths.py`` on both DEFs)
 =========================================  =========  ========  ========
 Net                                        Base (um)  ECO (um)  Added
 =========================================  =========  ========  ========
-eco_function_u_reset_egress_enable_D (new) none       39.05     39.05
-_028688_ (trunk QN)                        15.67      51.96     36.30
-_028807_ (pin QN)                          30.44      50.13     19.69
+eco_function_u_reset_egress_enable_D (new) none       39.20     39.20
+_028688_ (trunk QN)                        14.63      50.69     36.06
+_028807_ (pin QN)                          27.41      47.78     20.37
 net151 (dead inverter's output)            1.21       0         -1.21
-spare_c11_r03_low (tie net)                6.75       6.73      -0.02
+spare_c11_r03_low (tie net)                7.54       7.62      0.07
 =========================================  =========  ========  ========
 
-The longest new wire is the patch's output net, 39.05 um from the spare to the enable's D pin. The router found
+The longest new wire is the patch's output net, 39.20 um from the spare to the enable's D pin. The router found
 no marker and no wiring fault, and changed no cell. On the router's extraction the enable's D pin went from
-613.4 to 590.6 ps of setup slack at SS and from 55.8 to 66.5 ps of hold slack at FF. The flow's final reports
-read the same as the base's: setup +59.6 ps, hold +7.1 ps in the functional mode.
+624.6 to 599.9 ps of setup slack at SS and from 69.0 to 78.4 ps of hold slack at FF. The flow's final reports
+read the same as the base's: setup +33.2 ps and hold +7.4 ps in the functional mode, hold +7.4 ps in shift.
 
 Sign-off
 --------
@@ -125,19 +129,21 @@ build/signoff/eco_function -D base=build/route13``. The configuration takes the 
 changed copy, ``files.synth`` from its synthesis, and freezes the base's DEF: base layers, pins, pin order,
 outline and placement, with no exception::
 
-    PASS  equiv        6 of 6 items passed, 274 s
-    PASS  rtl          6 of 6 items passed, 505 s
-    PASS  frozen       5 of 5 items passed, 680 s
-    PASS  lvs          7 of 7 items passed, 998 s
-    PENDING
+    PASS  equiv        6 of 6 items passed, 229 s
+    PASS  rtl          6 of 6 items passed, 502 s
+    PASS  frozen       5 of 5 items passed, 733 s
+    PASS  lvs          7 of 7 items passed, 1060 s
+
+Slack and DRC were still running when this was written.
 
 Not checked
 -----------
 
-- The bench did not run on the changed RTL, nor gate-level simulation on the patched netlist. The change moves
-  the first output after reset by one cycle, which the bench's reset cases may see.
-- Sign-off ran only the six checks above: not power, IR drop, clocks, electrical, routing, antenna or
-  structure. The last may list ``net151``, which the patch leaves without a load.
+- Gate-level simulation did not run on the patched netlist. The bench ran on the changed RTL alone (``--only
+  bench``, its own folder) and passed all 15 items with the sustained rate at 97%, so the enable's later rise
+  after reset breaks none of its cases.
+- Sign-off ran only the checks above: not power, IR drop, clocks, electrical, routing, antenna or structure.
+  The last may list ``net151``, which the patch leaves without a load.
 - The project's own checks (scan shift, four-state reset, clock tree) did not run on the patched layout. The
   patch touches no scan connection.
 - The mapping rules for functions without a spare are proved on the library cells but were not used in a
