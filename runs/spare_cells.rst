@@ -86,5 +86,9 @@ The LEF abstract and the pin table came out equal byte for byte to
 The scan check was also run on a copy of ``route-13``'s netlist with
 ``spare_c00_r04_flop`` put into a chain ahead of an ingress flop. It failed
 with ``1 spare flops lie on a chain, first spare_c00_r04_flop``.
+The clock check was run once on a copy of ``route-13``'s DEF in which
+``spare_c00_r04_flop``'s clock pin had been taken off its tie net. It failed
+with ``FAIL clock_tree: spare flop spare_c00_r04_flop has its clock off its
+tie net``.
 
 Sign-off's figures for ``route-13`` stand in the run record *Release 1.2*.
