@@ -4,11 +4,15 @@ set source_sdc $::env(VIEW_SOURCE_SDC)
 set target_sdc $::env(VIEW_TARGET_SDC)
 
 # STAND-ALONE CONSTRAINTS
-# The project's constraints take the port reference from a helper of the sign-off command, which picks the register
-# clock pin whose arrival lies nearest the mean of the routed tree at every corner. The array's owner has no such
-# helper, so the view's constraints name that pin outright. It is found here on the routed block with its
-# parasitics and all three corners loaded, and the two lines that source the helper and call it are replaced by one
-# that sets the same reference. Everything else in the file stays as it is.
+# The project's constraints take the port reference from a helper of the sign-off command, which picks, at the corner
+# being timed, the register clock pin whose arrival midway between early and late lies nearest the registers' mean.
+# The array's owner has no such helper, so the view's constraints name one pin for all corners, and the two lines
+# that source the helper and call it are replaced by one that sets that reference. Everything else in the file
+# stays as it is. The port slacks follow the reference's early and late arrivals, not only their midpoint, and on
+# route-13 the pin that the helper picked with all three corners loaded was 2.1 to 2.2 ps wider between them than
+# the helper's own pins at TT and FF, which failed the views' constraints check. The view's pin is therefore the register clock pin whose early and late arrivals lie closest to those of the
+# helper's pin at every corner. The arrivals are read per corner with all three loaded; this clock has no
+# generated clock, and at TT they came within 0.03 ps of a session with TT alone.
 read_timing 1
 read_db $build/15_eco.odb
 read_spef $build/views/twister.spef
@@ -20,22 +24,82 @@ set reference [at_mean_arrival clk]
 if {[llength $reference] != 4 || [lindex $reference 2] ne "-reference_pin"} {
   error "the port reference is not a clock pin: $reference"
 }
-set pin [get_full_name [lindex $reference 3]]
 
-# Mean arrival of the registers and arrival of the reference pin, midway between early and late, at each corner.
-proc midway_arrival {pin corner} {
-  with_output_to_variable text {report_arrival -scene $corner -digits 6 [get_pins $pin]}
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no rising clock arrival at $pin in the $corner corner"
+# ARRIVALS
+# Early and late rising arrival at every register clock pin, corner by corner. Spare flops have their clock tied
+# off and give none.
+set corners {slow typical fast}
+set candidates {}
+foreach clock_pin [all_registers -edge_triggered -clock_pins] {
+  set master [get_property [get_cells -of_objects $clock_pin] ref_name]
+  if {[string match fakeram* $master] || [string match ICG* $master]} {
+    continue
   }
-  return [expr {($early + $late) / 2}]
+  lappend candidates [get_full_name $clock_pin]
 }
-set arrivals {}
-foreach corner {slow typical fast} {
+set early [dict create]
+set late [dict create]
+foreach corner $corners {
+  foreach name $candidates {
+    with_output_to_variable text {report_arrival -scene $corner -digits 6 [get_pins $name]}
+    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> pin_early pin_late]} {
+      dict set early $name $corner $pin_early
+      dict set late $name $corner $pin_late
+    }
+  }
+}
+set timed {}
+foreach name $candidates {
+  if {[dict exists $early $name] && [dict size [dict get $early $name]] == [llength $corners]} {
+    lappend timed $name
+  }
+}
+if {[llength $timed] < 1000} {
+  error "only [llength $timed] register clock pins have a rising arrival at every corner"
+}
+
+# HELPER'S PIN AT EACH CORNER
+set means [dict create]
+set helper_pins [dict create]
+foreach corner $corners {
   set mean [mean_clock_arrival clk $corner]
-  set at_pin [midway_arrival $pin $corner]
+  dict set means $corner $mean
+  set best ""
+  foreach name $timed {
+    set distance [expr {abs(([dict get $early $name $corner] + [dict get $late $name $corner]) / 2 - $mean)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  dict set helper_pins $corner $best
+}
+
+# VIEW'S PIN
+# The largest difference of early or late arrival from the helper's pin over the three corners is the largest shift
+# that the view's constraints give a port slack.
+set pin ""
+foreach name $timed {
+  set worst 0
+  foreach corner $corners {
+    set helper [dict get $helper_pins $corner]
+    set worst [expr {max($worst, abs([dict get $early $name $corner] - [dict get $early $helper $corner]), \
+      abs([dict get $late $name $corner] - [dict get $late $helper $corner]))}]
+  }
+  if {$pin eq "" || $worst < $pin_worst} {
+    set pin $name
+    set pin_worst $worst
+  }
+}
+
+set arrivals {}
+foreach corner $corners {
+  set mean [dict get $means $corner]
+  set at_pin [expr {([dict get $early $pin $corner] + [dict get $late $pin $corner]) / 2}]
   lappend arrivals [format "%s %.2f (pin %+.2f)" $corner $mean [expr {$at_pin - $mean}]]
 }
+puts [format "VIEWS %s reference: %d register clock pins timed, the pin's early and late arrivals within %.2f ps of the helper's pin at every corner" \
+  $mode [llength $timed] $pin_worst]
 
 set text [read [set file [open $source_sdc]]]
 close $file
@@ -50,9 +114,10 @@ foreach line [list $helper_line $reference_line] {
 set text [string map [list $helper_line "" $reference_line "set outside \[list -clock clk -reference_pin \[get_pins {$pin}\]\]\n"] $text]
 
 set header "# Generated by flow/views_sdc.tcl from $source_sdc and the routed block of the ECO round; do not edit.
-# The port delays count from the clock arrival at the register clock pin below, which lies nearest the registers'
-# mean arrival at every corner. Mean register arrival in ps, midway between early and late, and the pin's offset
-# from it: [join $arrivals {, }].
+# The port delays count from the clock arrival at the register clock pin below. Its early and late arrivals lie
+# within [format %.2f $pin_worst] ps of those of the register clock pin nearest the registers' mean arrival, at every corner.
+# Mean register arrival in ps, midway between early and late, and the pin's offset from it:
+# [join $arrivals {, }].
 "
 set file [open $target_sdc w]
 puts -nonewline $file $header$text
