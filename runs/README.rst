@@ -39,6 +39,7 @@ spare-2   Spare cells           global route        -6.9      -6.9      +10.2   
 spare-3   Spare cells           ECO round           +44.4     0         +8.8        not kept  0         69,838       not measured
 spare-4   Spare cells           GDS                 +59.6     0         +7.1        not kept  0         69,838       not measured
 route-13  Spare cells           GDS                 +33.2     0         +7.4        0 (1265)  0         69,838       47.16%
+eco-a     Trial ECO a (hold)    GDS                 +33.2     0         +7.9        not run   0         69,838       47.16%
 eco-b     Trial ECO b           GDS                 +33.2     0         +7.4        not run   0         69,838       47.16%
 ========  ====================  ==================  ========  ========  ==========  ========  ========  ===========  ============
 
@@ -84,6 +85,10 @@ runs in six passes that catch one survivor and a mutant drawn on a copy. The flo
 ECO round's check of each register's distance to a cluster; their overflow was not kept. ``spare-4`` left the
 spare flops' clock pins open, which sign-off's structure check found. ``route-13`` is release 1.2's layout.
 
+``eco-a`` is trial ECO a, a spare buffer on ``route-13``'s worst hold path at FF put in by the metal-only ECO
+stage, and judged by the whole sign-off with the base frozen, which passed and wrote its own rows of
+``signoff.csv`` (Trial ECO a (hold)).
+
 ``eco-b`` is trial ECO b, a change of the egress port enable's next state put into the spare cells of the
 ``route-13`` candidate by the metal-only ECO stage, with the base's placement and cells frozen. Its DRC figure
-is the router's marker count after the reroute (Trial ECO b (function)).
+is the router's marker count after the reroute (Trial ECO b (function)). Both trials' DRC figures are the router's marker counts after the reroute.

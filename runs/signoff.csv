@@ -13,3 +13,17 @@ twister,setup_slack_ns,0.042811
 twister,synth_cells,76636
 twister,timed_endpoints,152477
 twister,wire_length_um,1.78072e+06
+eco_hold,bench_cycles,17943
+eco_hold,bench_sustained_pct,97
+eco_hold,cell_area_um2,17499.5
+eco_hold,core_area_um2,69837.7
+eco_hold,die_area_um2,72918.4
+eco_hold,excepted_endpoints,0
+eco_hold,exceptions,1
+eco_hold,hold_slack_ns,0.007834
+eco_hold,period_ns,0.941
+eco_hold,power_mw,120.979
+eco_hold,setup_slack_ns,0.042811
+eco_hold,synth_cells,76636
+eco_hold,timed_endpoints,152477
+eco_hold,wire_length_um,1.78073e+06
