@@ -90,5 +90,5 @@ stage, and judged by the whole sign-off with the base frozen, which passed and w
 ``signoff.csv`` (Trial ECO a (hold)).
 
 ``eco-b`` is trial ECO b, a change of the egress port enable's next state put into the spare cells of the
-``route-13`` candidate by the metal-only ECO stage, with the base's placement and cells frozen. Its DRC figure
-is the router's marker count after the reroute (Trial ECO b (function)). Both trials' DRC figures are the router's marker counts after the reroute.
+``route-13`` by the metal-only ECO stage, with the base's placement and cells frozen (Trial ECO b
+(function)). Both trials' DRC figures are the router's marker counts after the reroute.

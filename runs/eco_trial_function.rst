@@ -9,12 +9,11 @@ pin register, as before. The change is a trial: it is not released and never goe
 ``eco/function/rtl.patch``, which ``make eco-function-rtl`` applies to a copy of the RTL in
 ``build/eco/function/rtl``, with a description of that copy beside it for sign-off.
 
-The base is the final ``route-13`` candidate, built by main's working tree at 10:31 UTC on 2026-12-21 with the
-spare flops' clocks tied, and copied into ``build/route13`` (sha256 of ``eco.def`` f2ae5b628474a86e...,
-``eco.v`` c41661bb0ced7368..., ``15_eco.odb`` fdfba3fe21ef14a8..., ``placed.v`` 5bf34529da231cba...). A first
-pass ran on the candidate of 10:11 and gave the same patch, the same spare and the same five rerouted nets. The
-netlist checks marked below ran on that earlier candidate. If route-13 is rebuilt, the patch and the runs have
-to be repeated.
+The base is ``route-13`` as ``make final views`` built it from commit c8063c6 (``eco.def`` SHA-256
+f2ae5b628474a86e..., ``eco.v`` c41661bb0ced7368..., ``15_eco.odb`` fdfba3fe21ef14a8...), copied into
+``build/route13`` so that later builds of the main folder could not change it under the trial. An earlier
+candidate of the same layout gave the same patch, the same spare and the same five rerouted nets. The netlist
+checks below ran on ``route-13``'s placed netlist, or on that candidate where the table says so.
 
 Patch
 -----
@@ -61,11 +60,11 @@ Netlist                                     Checker's hints              Result
 ==========================================  ===========================  =====================================
 route-13 placed (``placed.v``) with patch   base's synthesis             equivalent (exit 0), 1.5 min
 route-12 routed (``eco.v``) with the patch  changed RTL's synthesis      no answer (exit 2), 17 min
-route-13 (10:11) placed with the patch      base's synthesis             equivalent (exit 0), about 1 min
-route-13 (10:11) routed with the patch      base's synthesis             no answer (exit 2), 19 min
-route-13 (10:11) routed with the patch      base's synthesis, copied     no answer (exit 2), 23 min
+candidate, placed with the patch            base's synthesis             equivalent (exit 0), about 1 min
+candidate, routed with the patch            base's synthesis             no answer (exit 2), 19 min
+candidate, routed with the patch            base's synthesis, copied     no answer (exit 2), 23 min
                                             clock gates allowed
-route-13 (10:11) placed without the patch   base's synthesis             no answer (exit 2), 18 min
+candidate, placed without the patch         base's synthesis             no answer (exit 2), 18 min
 ==========================================  ===========================  =====================================
 
 The placed netlist with the patch passed::
@@ -73,7 +72,7 @@ The placed netlist with the patch passed::
     Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free
     (not paired one to one), assuming inputs held at constants: scan_en=0
 
-The placed netlist of the earlier candidate without the patch did not pass, though the checker gave no answer
+The placed netlist of the candidate without the patch did not pass, though the checker gave no answer
 rather than a difference. Its report named 27 points that differ and no trace that shows one at a port.
 
 On the routed netlists the checker left 23,389 of the candidate's registers without a partner and ended without
@@ -88,7 +87,7 @@ eco-function-equivalence`` takes the base's.
 Layout
 ------
 
-``make eco ECO_NAME=function ECO_BASE=build/route13 THREADS=4`` ran the metal-only stage in 81 s and then the
+``make eco ECO_NAME=function ECO_BASE=build/route13`` ran the metal-only stage in 50 s on eight threads and then the
 GDS, both modes' reports and the views. The stage's report (``reports/eco_metal.txt``)::
 
     gate             spare                    function         x         y  target_x  target_y  distance
