@@ -607,11 +607,11 @@ wrap: $(WRAP_DIR)/cases/wrap/input.hex
 
 # PACKAGES
 # Continuous integration starts from a bare machine image: the model tests need pytest, and the mutant copies need
-# patch. The system Python takes no packages from pip, so the distribution's package comes first.
+# patch. The distribution's package serves the system Python, and pip serves a python3 that is another installation.
 ci-install:
 	@python3 -c 'import pytest' 2>/dev/null || \
-	  { apt-get update -q && DEBIAN_FRONTEND=noninteractive apt-get install -y -q python3-pytest; } || \
-	  python3 -m pip install --quiet --user pytest
+	  { apt-get update -q && DEBIAN_FRONTEND=noninteractive apt-get install -y -q python3-pytest; } || true
+	@python3 -c 'import pytest' 2>/dev/null || python3 -m pip install --quiet pytest
 	@python3 -c 'import pytest; print("pytest", pytest.__version__)'
 	@command -v patch > /dev/null || { apt-get update -q && DEBIAN_FRONTEND=noninteractive apt-get install -y -q patch; }
 	@patch --version | head -n 1
