@@ -67,10 +67,8 @@ candidate, routed with the patch            base's synthesis, copied     no answ
 candidate, placed without the patch         base's synthesis             no answer (exit 2), 18 min
 ==========================================  ===========================  =====================================
 
-The placed netlist with the patch passed::
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free
-    (not paired one to one), assuming inputs held at constants: scan_en=0
+The placed netlist with the patch passed: the checker found it equivalent (exit 0) with its proof certificate
+checked, the registers free rather than paired one to one, and scan_en held at 0.
 
 The placed netlist of the candidate without the patch did not pass, though the checker gave no answer
 rather than a difference. Its report named 27 points that differ and no trace that shows one at a port.
@@ -87,8 +85,8 @@ eco-function-equivalence`` takes the base's.
 Layout
 ------
 
-``make eco ECO_NAME=function ECO_BASE=build/route13`` ran the metal-only stage in 50 s on eight threads and then the
-GDS, both modes' reports and the views. The stage's report (``reports/eco_metal.txt``)::
+``make eco ECO_NAME=function ECO_BASE=build/route13`` ran the metal-only stage in 50 s on eight threads and
+then the GDS, both modes' reports and the views. The stage's report (``reports/eco_metal.txt``)::
 
     gate             spare                    function         x         y  target_x  target_y  distance
     g_091115         spare_c11_r03_and2       AND2       298.566    87.075   285.306    82.545    17.790
@@ -126,14 +124,20 @@ Sign-off
 ``signoff run signoff/eco_function.toml --only equiv,rtl,frozen,drc,lvs,slack -j 4 --out
 build/signoff/eco_function -D base=build/route13``. The configuration takes the design's Verilog from the
 changed copy, ``files.synth`` from its synthesis, and freezes the base's DEF: base layers, pins, pin order,
-outline and placement, with no exception::
+outline and placement, with no exception. The run shared the machine with the block's record run and trial
+a's whole sign-off, and the kernel stopped it for memory after four checks had passed::
 
-    PASS  equiv        6 of 6 items passed, 229 s
-    PASS  rtl          6 of 6 items passed, 502 s
-    PASS  frozen       5 of 5 items passed, 733 s
-    PASS  lvs          7 of 7 items passed, 1060 s
+    PASS  equiv        6 of 6 items passed, 279 s
+    PASS  rtl          6 of 6 items passed, 554 s
+    PASS  frozen       5 of 5 items passed, 792 s
+    PASS  lvs          7 of 7 items passed, 1157 s
 
-Slack and DRC were still running when this was written.
+The drc and slack checks then ran on their own (``--only drc,slack``, another folder). DRC passed on the same
+156 windows as the block's runs (seed 0), with no marker in a judged rule and 141,526 stock markers; the
+slack check lost a timing session to the memory limit there (shift at FF), and again in a run of slack alone on
+three cores (func at TT). A third, on two cores, gave::
+
+SLACK_RESULT
 
 Not checked
 -----------
@@ -147,4 +151,3 @@ Not checked
   patch touches no scan connection.
 - The mapping rules for functions without a spare are proved on the library cells but were not used in a
   layout.
-- The base is a route-13 candidate from an uncommitted working tree.

@@ -71,15 +71,12 @@ when a group's clock gate opens, so their proofs read the kit's clock gates as e
 ``make mutant-control-NAME`` runs the same job on a copy that the bench catches and passes only if the
 checker finds the copy different.
 
-Every proof ended undecided, and undecided is not a pass:
-
-::
-
-    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 1683 s; no-proof no relation between the registers was found
-
-The proof of 99 ended with ``the wall budget ran out``. In the others the checker pairs the mutated register
-with the RTL's, finds their next values apart, and then finds no run in which the difference reaches a
-compared point (for 29: ``runs made the suspect cell differ, but no register took the difference``). That
+Every proof ended undecided (exit 2), and undecided is not a pass. In the one quoted when this record was first
+written, the search for a relation between the two designs' registers used up its share of the budget at
+1,683 s and found none. The proof of 99 ran out
+of its wall-clock budget. In the others the checker pairs the mutated register with the RTL's, finds their
+next values apart, and then finds no run in which the difference reaches a compared point (for 29, runs made
+the mutated cell differ, but no register took the difference). That
 agrees with the reasoning, but it is no proof. The reasoning rests on conditions, not on equalities between
 registers: for 2, that ``position_chain`` and the free list's ``owner_chain`` are equal whenever
 ``position_start`` or ``owner_write`` is about to read them; for 29, that ``write_due`` holds every staging
