@@ -137,7 +137,14 @@ The drc and slack checks then ran on their own (``--only drc,slack``, another fo
 slack check lost a timing session to the memory limit there (shift at FF), and again in a run of slack alone on
 three cores (func at TT). A third, on two cores, gave::
 
-SLACK_RESULT
+    PASS  slack        36 of 36 items passed, 3901 s
+    SIGNOFF PARTIAL eco_function (not signed off): 1 passed; not run: ...
+
+Setup at SS is +42.8 ps and hold at FF +7.5 ps in both modes, on the same paths and with the same figures as
+the base's record run, so the patch moved no worst path. The six checks that the trial asks for, equiv, rtl,
+frozen, drc, lvs and slack, each passed, though in three runs rather than one. The first run was stopped before its verdict, the
+second ended ``SIGNOFF FAIL`` on the lost slack session, and the third ``SIGNOFF PARTIAL``, as any run with
+``--only`` does.
 
 Not checked
 -----------
