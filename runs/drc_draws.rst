@@ -99,3 +99,41 @@ at both ends and along the lane fields' outer edges::
   ..1...1111......1112113143.22211..3.1.21.2.223111.2.12..1...
 
 The 406 windows never drawn on ``route-12`` stay unchecked there.
+
+Draws on ``route-13``
+---------------------
+
+On ``route-13``, release 1.2's layout, the record run and the release run drew the same 156 windows (seed 0),
+and one further draw with a seed of its own ran on the copy of the layout in ``build/route13`` while the
+release run went on::
+
+    signoff run signoff/twister.toml --only drc --seed 8 -j 3 -D layout=build/route13 --out build/signoff/drc13_seed8
+
+==============  ========  =========  =====================  ============================
+Draw            Windows   Result     Stock markers, not     Time
+                                     judged
+==============  ========  =========  =====================  ============================
+record run      156       pass       141,522                3,789 s on 6 cores
+seed 8          156       pass       135,034                4,820 s on 3 cores
+==============  ========  =========  =====================  ============================
+
+No draw found a marker in a rule that stock blocks keep clean. ``scripts/drc_windows.py`` on the two folders
+wrote ``drc_windows_1_2.csv``: together they drew 252 of the 780 windows (32.3%), and 528 were never drawn on
+this layout. As on the earlier layouts, the windows never drawn lie mostly over the bank stacks and check
+stores at both ends::
+
+  .....................11.12..1...2...........................
+  ......1.................211.1.12...................1........
+  ......21.1..1.11.....2111.21.11.111.......1........1........
+  ....................211212..1.12.11.1....1111...1...1.......
+  ....1...11.........111.1...2..11..2.1.11.2.1........1...1...
+  ......2...........122.211.1.12.2.2111111...1................
+  ..1......2.1......1..111121..12..112..........1......1......
+  .......1...1.....1.1.12.11....1...122112.11........111...1..
+  ........1.........1212111.12.12..2.1.22.1.1.....11.1........
+  ......1.....1...2.1.21111222121111211.1111...........1......
+  ......1.1.11..1..112121211111.2..1.12121.1.11..11.1.........
+  ......1.2..1.....1.11.22121.211.1..11.1..1....1.1...........
+  ......1.1......11121212.12.1.111.1...12....111121.1..1..1...
+
+The 528 windows never drawn on ``route-13`` stay unchecked there.
