@@ -83,7 +83,8 @@ runs in six passes that catch one survivor and a mutant drawn on a copy. The flo
 ``spare-1`` to ``spare-4`` and ``route-13`` are ``route-12`` with spare cells, rebuilt from the spare stage on
 (Spare cells). ``spare-2`` stopped at the global route's setup gate, and ``spare-1`` and ``spare-3`` at the
 ECO round's check of each register's distance to a cluster; their overflow was not kept. ``spare-4`` left the
-spare flops' clock pins open, which sign-off's structure check found. ``route-13`` is release 1.2's layout.
+spare flops' clock pins open, which sign-off's structure check found. ``route-13`` is release 1.2's layout,
+whose record and release runs stand in their own record (Release 1.2).
 
 ``eco-a`` is trial ECO a, a spare buffer on ``route-13``'s worst hold path at FF put in by the metal-only ECO
 stage, and judged by the whole sign-off with the base frozen, which passed and wrote its own rows of
