@@ -103,15 +103,15 @@ g_091115 (AND2x2)      spare_c11_r03_and2   AND2      17.8 um from its pins' mea
 The spare lies in the tile above the reset registers, since the pin register sits near the north edge. The
 routed lengths of the touched nets (``scripts/def_net_lengths.py`` on both DEFs):
 
-=========================================  =========  ========  ========
-Net                                        Base (um)  ECO (um)  Added
-=========================================  =========  ========  ========
-eco_function_u_reset_egress_enable_D (new) none       39.20     39.20
-_028688_ (trunk QN)                        14.63      50.69     36.06
-_028807_ (pin QN)                          27.41      47.78     20.37
-net151 (dead inverter's output)            1.21       0         -1.21
-spare_c11_r03_low (tie net)                7.54       7.62      0.07
-=========================================  =========  ========  ========
+==========================================  =========  ========  ========
+Net                                         Base (um)  ECO (um)  Added
+==========================================  =========  ========  ========
+eco_function_u_reset_egress_enable_D (new)  none       39.20     39.20
+_028688_ (trunk QN)                         14.63      50.69     36.06
+_028807_ (pin QN)                           27.41      47.78     20.37
+net151 (dead inverter's output)             1.21       0         -1.21
+spare_c11_r03_low (tie net)                 7.54       7.62      0.07
+==========================================  =========  ========  ========
 
 The longest new wire is the patch's output net, 39.20 um from the spare to the enable's D pin. The router found
 no marker and no wiring fault, and changed no cell. On the router's extraction the enable's D pin went from

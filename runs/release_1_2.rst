@@ -96,7 +96,8 @@ The table gives the figures of both runs, which are equal, beside release 1.1's.
 Figure                                     Release 1.2 (``route-13``)                  Release 1.1
 =========================================  ==========================================  ========================
 Setup at SS, func                          +42.8 ps, lane 5 of group 3,                +49.2 ps
-                                           ``result_signs[9]`` to ``posterior_new[4]``
+                                           ``result_signs[9]`` to
+                                           ``posterior_new[4]``
 Hold at FF, func and shift                 +7.5 ps, bank 0's ``read_word[118]`` to     +7.7 ps
                                            ``read_word[132]`` (scan input)
 Hold at SS and TT, both modes              +22.5 and +13.6 ps, the same path           +30.6 and +19.6 ps
