@@ -104,10 +104,10 @@ Draws on ``route-13``
 ---------------------
 
 On ``route-13``, release 1.2's layout, the record run and the release run drew the same 156 windows (seed 0),
-and one further draw with a seed of its own ran on the copy of the layout in ``build/route13`` while the
+and two further draws with seeds of their own ran on the copy of the layout in ``build/route13`` while the
 release run went on::
 
-    signoff run signoff/twister.toml --only drc --seed 8 -j 3 -D layout=build/route13 --out build/signoff/drc13_seed8
+    signoff run signoff/twister.toml --only drc --seed N -j CORES -D layout=build/route13 --out build/signoff/drc13_seedN
 
 ==============  ========  =========  =====================  ============================
 Draw            Windows   Result     Stock markers, not     Time
@@ -115,25 +115,26 @@ Draw            Windows   Result     Stock markers, not     Time
 ==============  ========  =========  =====================  ============================
 record run      156       pass       141,522                3,789 s on 6 cores
 seed 8          156       pass       135,034                4,820 s on 3 cores
+seed 9          156       pass       133,613                3,602 s on 4 cores
 ==============  ========  =========  =====================  ============================
 
-No draw found a marker in a rule that stock blocks keep clean. ``scripts/drc_windows.py`` on the two folders
-wrote ``drc_windows_1_2.csv``: together they drew 252 of the 780 windows (32.3%), and 528 were never drawn on
+No draw found a marker in a rule that stock blocks keep clean. ``scripts/drc_windows.py`` on the three folders
+wrote ``drc_windows_1_2.csv``: together they drew 317 of the 780 windows (40.6%), and 463 were never drawn on
 this layout. As on the earlier layouts, the windows never drawn lie mostly over the bank stacks and check
 stores at both ends::
 
-  .....................11.12..1...2...........................
-  ......1.................211.1.12...................1........
-  ......21.1..1.11.....2111.21.11.111.......1........1........
-  ....................211212..1.12.11.1....1111...1...1.......
-  ....1...11.........111.1...2..11..2.1.11.2.1........1...1...
-  ......2...........122.211.1.12.2.2111111...1................
-  ..1......2.1......1..111121..12..112..........1......1......
-  .......1...1.....1.1.12.11....1...122112.11........111...1..
-  ........1.........1212111.12.12..2.1.22.1.1.....11.1........
-  ......1.....1...2.1.21111222121111211.1111...........1......
-  ......1.1.11..1..112121211111.2..1.12121.1.11..11.1.........
-  ......1.2..1.....1.11.22121.211.1..11.1..1....1.1...........
-  ......1.1......11121212.12.1.111.1...12....111121.1..1..1...
+  ....................112.22.121.12.1.................1.......
+  .....12.111...........11222.1.22...................11.......
+  1.....31.1..1.21....12221.32121.111.......111......1...1....
+  ....................322213..1112.11.1.1..2111...1...1.1.....
+  ....1...11.........12111...2.122..211.21.2.2...1....11..1...
+  ......2.....1.....123.312.2.22.3.2111111...1........1.......
+  ..1......2.1......111111232..121.213.1.11.....1.1...12......
+  .......1...11....212112.22.1..1..1132112.11........112...1..
+  ........1........11322212112113..2.1.2312.1.....1112........
+  ......1.....111.2.2.22212223222121222.11121..1.......2..1...
+  ......111.11..1..11223222121112..1.22221.2.11..11.1.........
+  ......1.2..1.....2112122131.322.11112121.2....111...........
+  ...1..1.1...1..11132313.12.1.211.21..13...1121132.2..2..1...
 
-The 528 windows never drawn on ``route-13`` stay unchecked there.
+The 463 windows never drawn on ``route-13`` stay unchecked there.
