@@ -58,7 +58,9 @@ recorded one.
 The record run ended ``SIGNOFF PASS twister: 29 passed; not applicable: frozen, antenna, levels, faults,
 record``, since a run that writes the record does not compare with it.
 
-The release run's own checks had not ended when this record was first committed.
+The release run's own checks gave the same figures as the record run's below, the views' constraints check
+failing in the same way (2.27 ps at FF, 1,416 port slacks over 2.0 ps), so ``make release`` ended with exit
+status 1 on that check alone, after ``SIGNOFF PASS``.
 
 The record run's own checks gave: scan shift 8 of 8 chains, the longest 3,603 flops, with the 99 spare flops
 counted apart; the four-state reset check on the RTL and on the netlist, 0 unknown control cycles; clock tree
