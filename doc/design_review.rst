@@ -108,8 +108,14 @@ and each fix is now part of *Twister-LDPC specification* and
        packet is the first output after every reset. Every clock gate in
        front of registers with a synchronous reset is enabled while reset is
        asserted.
-     - Bench run reset, with an access in the first cycle after rst_n is
-       released, and the one-cycle reset runs on the short and offsets cases.
+     - Every bench run offers its first beat in the first cycle after each
+       release of rst_n: after the initial reset of 24 low samples in all
+       twelve runs, after the mid-traffic reset of ten in run reset, and
+       after the resets of one low sample between the passes and at the cuts
+       of runs short (chain_shift=1, passes=5, reset_cycles=1, cuts=4) and
+       offsets (reset_cycles=1, cuts=8, anchored_cuts=16, anchor_status=7).
+       These two runs fail, as the beat offered at the release is dropped,
+       and are on the pending list; the other ten pass.
        Passing. An earlier one-cycle reset run found a bank read register
        that kept a stale word across the reset, and it is now cleared in
        reset. The

@@ -87,7 +87,6 @@ module twister_tb #(
   bit input_done;
   int pass_index;
   int pass_start;
-  bit after_reset;
   logic [31:0] random_state;
   logic [31:0] ready_state;
   int ready_count;
@@ -356,7 +355,6 @@ module twister_tb #(
     input_done = 1'b0;
     pass_index = 0;
     pass_start = 0;
-    after_reset = 1'b0;
     random_state = 32'h1234_5678 ^ (seed * 32'h9e37_79b9);
     out_ready = 1'b1;
     ready_state = 32'h8765_4321 ^ (seed * 32'h85eb_ca6b);
@@ -483,12 +481,8 @@ module twister_tb #(
         input_pointer <= 0;
         accepted_beats <= 0;
 
-        // A pulse shorter than the reset tree may reach the ports after its release, so the sender waits it out.
-        if (after_reset && reset_cycles < RESET_TREE_DEPTH) begin
-          wait_count <= RESET_TREE_DEPTH - 1;
-        end else begin
-          offer(input_phase, 0);
-        end
+        // The first beat is offered together with the release, whatever the pulse length.
+        offer(input_phase, 0);
       end
       reset_countdown <= reset_countdown - 1;
 
@@ -501,7 +495,6 @@ module twister_tb #(
       sending <= 1'b0;
       drive_idle();
       input_phase <= 1;
-      after_reset <= 1'b1;
       reset_countdown <= reset_cycles;
 
     // next pass on the chains moved by one, after a finished pass or at a cut
@@ -511,7 +504,6 @@ module twister_tb #(
       sending <= 1'b0;
       drive_idle();
       input_done <= 1'b0;
-      after_reset <= 1'b1;
       pass_index <= pass_index + 1;
       chain_shift = (chain_shift + 1) % CHAINS;
 
