@@ -498,13 +498,14 @@ bench32:
 
 # DIRECTED RUNS
 # Cases that sign-off's bench has no room for: a block handed over to the next one on the same chain with
-# new shifts, and a row updated twice in a row with one, two and three chains active.
+# new shifts, a row updated twice in a row with one, two and three chains active, and the reset in mid-traffic
+# with a pulse of ten low samples (sign-off's twelve runs hold it with two).
 # The malformed and restart cases also run in six passes, with the chains moved by one after each, so that
 # what sign-off's runs do on one chain reaches every chain. Malformed sends its short and long packets in an
 # active chain to chain 1 alone, and only their error packets carry a chain's position count. In restart only
 # chain 0 skips a row past the end of a short block to a row that then runs.
 DIRECTED_DIR = build/directed
-DIRECTED_TESTS = handover handover_busy staging_one staging_two staging_three
+DIRECTED_TESTS = handover handover_busy staging_one staging_two staging_three reset
 DIRECTED_MOVED_TESTS = malformed restart
 DIRECTED_MOVED_PASSES = 6
 

@@ -39,7 +39,7 @@
       "+test=malformed",
       "+test=restart",
       "+test=backpressure",
-      "+test=reset",
+      "+test=reset +reset_cycles=2",
       "+test=parity",
       "+test=quota",
       "+test=short",

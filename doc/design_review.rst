@@ -104,18 +104,21 @@ and each fix is now part of *Twister-LDPC specification* and
        no out_last. A register behind a clock gate gets no edge during reset,
        so a stale valid bit can fire a write-back into a page that has been
        given to a new position.
-     - The port enables come from the stage before the last. A reset status
-       packet is the first output after every reset. Every clock gate in
-       front of registers with a synchronous reset is enabled while reset is
-       asserted.
+     - The port enables come from the stage before the last, and in_ready
+       also closes at the edge that first samples rst_n low, so that no beat
+       is taken into a port stage that its enable is about to clear after a
+       pulse of one or two low samples. A reset status packet is the first
+       output after every reset. Every clock gate in front of registers with
+       a synchronous reset is enabled while reset is asserted.
      - Every bench run offers its first beat in the first cycle after each
        release of rst_n: after the initial reset of 24 low samples in all
-       twelve runs, after the mid-traffic reset of ten in run reset, and
-       after the resets of one low sample between the passes and at the cuts
-       of runs short (chain_shift=1, passes=5, reset_cycles=1, cuts=4) and
-       offsets (reset_cycles=1, cuts=8, anchored_cuts=16, anchor_status=7).
-       These two runs fail, as the beat offered at the release is dropped,
-       and are on the pending list; the other ten pass.
+       twelve runs, after the mid-traffic reset of two in run reset
+       (reset_cycles=2), and after the resets of one low sample between the
+       passes and at the cuts of runs short (chain_shift=1, passes=5,
+       reset_cycles=1, cuts=4) and offsets (reset_cycles=1, cuts=8,
+       anchored_cuts=16, anchor_status=7). All twelve pass. The directed
+       run reset (``make directed``) makes the same access after a reset of
+       ten low samples, and passes.
        Passing. An earlier one-cycle reset run found a bank read register
        that kept a stale word across the reset, and it is now cleared in
        reset. The

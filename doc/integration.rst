@@ -110,12 +110,15 @@ Reset
 * rst_n is synchronous and active low, with a 380 ps input delay. It is
   registered beside its pin and reaches the logic through a tree of three
   stages (D = 3 in *Twister-LDPC interface*, section Reset).
-* A single low sample is a full reset. in_ready and out_valid fall two edges
-  after the first low sample and rise again three edges after the first high
-  one at the earliest, so the first beat after a reset moves at the fourth
-  edge after rst_n is sampled high. A sender may offer a beat in the first
-  cycle after release, and it is taken once in_ready rises.
-* The first output packet after every reset is the reset status packet.
+* A single low sample is a full reset. With edge k the first that samples
+  rst_n low and edge h the first that samples it high again, in_ready falls
+  at edge k and rises at edge h + 3, for a pulse of any length. A beat taken
+  at edge k is lost with the rest of the block. A sender may offer a beat in
+  any cycle after edge k, the cycle in which rst_n is released among them,
+  and the first beat after the reset moves at edge h + 4 if it is offered
+  then.
+* out_valid falls at edge k + 2. The first output packet after every reset is
+  the reset status packet, offered from edge h + 4.
 
 Scan
 ====

@@ -301,10 +301,12 @@ and edge h the first later edge that samples it high again.
 * The logic's reset is asserted from edge k + D - 1 until edge h + D - 1, so
   the registers take their reset values at edges k + D to h + D - 1. A single
   low sample (h = k + 1) is a full reset.
-* in_ready and out_valid fall at edge k + D - 1 and may rise again at edge
-  h + D at the earliest. So no beat moves at an edge at which any register is
-  reset, both are 0 right after the D-th low sample in a row, and the first
-  beat after a reset moves at edge h + D + 1 at the earliest.
+* in_ready falls at edge k and rises again at edge h + D. A beat taken at
+  edge k is lost with the rest of the block, and no beat moves in from edge
+  k + 1 to edge h + D, whatever the pulse length.
+* out_valid falls at edge k + D - 1, and the reset status packet is offered
+  from edge h + D + 1. So no beat moves at an edge at which any register is
+  reset.
 * A reset loses everything still in the block, including beats already taken
   and output packets not yet sent. An output packet that the reset cuts short
   never gets its out_last.
@@ -312,8 +314,9 @@ and edge h the first later edge that samples it high again.
   the first beat of a new packet.
 * The first output packet after every reset is the reset status packet (kind
   2, out_chain 0). A receiver drops any unfinished packet when it sees it.
-* A sender may offer a beat in the first cycle after rst_n is released. It is
-  taken once in_ready rises.
+* A sender may offer a beat in any cycle after edge k, the cycle in which
+  rst_n is released among them. It waits, and the first beat after the reset
+  moves at edge h + D + 1 if it is offered then.
 
 
 Backpressure

@@ -747,7 +747,7 @@ a registered tree of three stages.
 =====  ====================================  ==============================================
 stage  register                              drives
 =====  ====================================  ==============================================
-1      pin register, beside the rst_n pin    the trunk and the port enables
+1      pin register, beside the rst_n pin    the trunk, the port enables and in_ready
 2      trunk                                 the six regional copies
 2      port enables (ingress and egress)     the port registers of u_ingress and u_egress
 3      reset_centre                          ingress, scheduler, datapath centre, egress
@@ -758,9 +758,14 @@ stage  register                              drives
 =====  ====================================  ==============================================
 
 * The port enables come from stage 2, one stage ahead of the regional copies,
-  and the port registers that take them are at stage 3. So in_ready and
-  out_valid fall in the same cycle as the regions enter reset, stay 0 in every
-  cycle in which any logic is in reset, and nothing is accepted or sent then.
+  and the port registers that take them are at stage 3. So out_valid falls in
+  the same cycle as the regions enter reset, stays 0 in every cycle in which
+  any logic is in reset, and nothing is sent then.
+* in_ready's register also takes rst_n and the pin register, so in_ready falls
+  at the edge that first samples rst_n low and stays 0 until the regions have
+  left reset, for a pulse of any length. No beat is taken into a port stage
+  that its enable is about to clear. The port timing is given in
+  *Twister-LDPC interface*, section Reset.
 * The tree is three stages deep, within the four that the interface allows.
 * Every clock gate in front of registers with a synchronous reset is enabled
   while reset is asserted, so those registers see their reset. Otherwise a

@@ -35,6 +35,7 @@ module twister
   logic reset_east_channel;
   logic reset_check_store;
   logic ingress_enable;
+  logic ingress_admit;
   logic egress_enable;
 
   twister_reset u_reset (
@@ -47,6 +48,7 @@ module twister
     .reset_east_channel (reset_east_channel),
     .reset_check_store  (reset_check_store),
     .ingress_enable     (ingress_enable),
+    .ingress_admit      (ingress_admit),
     .egress_enable      (egress_enable)
   );
 
@@ -75,6 +77,7 @@ module twister
     .reset          (reset_centre),
     .scan_en        (scan_en),
     .port_enable    (ingress_enable),
+    .port_admit     (ingress_admit),
     .in_valid       (in_valid),
     .in_ready       (in_ready),
     .in_data        (in_data),

@@ -389,6 +389,7 @@ module twister_egress (
     .clk(clk),
     .reset(reset),
     .enable(port_enable),
+    .ready_enable(1'b1),
     .upstream_valid(send_active),
     .upstream_ready(skid_ready),
     .upstream_data(send_beat),

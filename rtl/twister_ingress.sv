@@ -4,6 +4,7 @@ module twister_ingress (
   input  logic             reset,
   input  logic             scan_en,
   input  logic             port_enable,
+  input  logic             port_admit,        // in_ready may rise only while high
 
   // INPUT PORT
   input  logic             in_valid,
@@ -64,6 +65,7 @@ module twister_ingress (
     .clk(clk),
     .reset(reset),
     .enable(port_enable),
+    .ready_enable(port_admit),
     .upstream_valid(in_valid),
     .upstream_ready(in_ready),
     .upstream_data({in_last, in_type, in_chain, in_data}),

@@ -9,6 +9,7 @@ module twister_reset (
   output logic reset_east_channel,
   output logic reset_check_store,
   output logic ingress_enable,       // one stage ahead of the regions
+  output logic ingress_admit,        // rst_n high at this edge and the one before
   output logic egress_enable
 );
 
@@ -29,6 +30,11 @@ module twister_reset (
     ingress_enable <= ~reset_pin;
     egress_enable <= ~reset_pin;
   end
+
+  // in_ready closes at the edge that first samples rst_n low, and stays closed
+  // until the regions have left reset: this term covers that edge and the
+  // next, before ingress_enable falls.
+  assign ingress_admit = rst_n & ~reset_pin;
 
   // REGIONS
   always_ff @(posedge clk) begin

@@ -5,6 +5,7 @@ module twister_skid #(
   input  logic             clk,
   input  logic             reset,
   input  logic             enable,            // port enable, shuts both sides
+  input  logic             ready_enable,      // upstream_ready may rise only while high
   input  logic             upstream_valid,
   output logic             upstream_ready,
   input  logic [WIDTH-1:0] upstream_data,
@@ -40,7 +41,7 @@ module twister_skid #(
       downstream_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
-      upstream_ready <= enable & !skid_valid_next;
+      upstream_ready <= enable & ready_enable & !skid_valid_next;
       skid_valid <= enable & skid_valid_next;
       if (main_free) begin
         downstream_valid <= enable & (skid_valid | accept);
