@@ -162,11 +162,12 @@ flushing        by an end-of-chain packet        is held at the input until the 
 ==============  ===============================  ==================================================
 
 A block has finished when its last flush sweep has run and every one of its
-pages has been freed. A chain holds a page for each position from the
-position's first accepted beat until its decoded bits have been read out of
-the banks, and it holds at most eight. A held packet stops the whole input
-stream, including packets for other chains, until it can be taken. This cannot
-deadlock while the output drains, because a chain at its quota needs no input
+pages has been freed. A chain holds a page for each position from the start
+of the position's packet until its decoded bits have been read out of the
+banks, and it holds at most eight. A held packet stops the whole input stream,
+including packets for other chains, until it can be taken. Up to three beats
+of a held packet are taken before in_ready falls. This cannot deadlock while
+the output drains, because a chain at its quota needs no input
 to retire its oldest position and free a page.
 
 Configuration packets are taken in every state. End of chain is accepted only
@@ -203,7 +204,9 @@ code  case                                         outcome                      
 A short or long LLR packet still counts as its position so that later rows
 couple the right positions. Its index is the position it was given. Codes 4
 and 5 apply only to a packet that its chain takes, so such a packet may first
-be held like any other LLR packet.
+be held like any other LLR packet. A long packet's position is loaded at its
+40th beat, so its row status and decoded packets may come out while the
+packet still arrives, and its error 5 packet follows its last beat.
 
 
 Output packets
@@ -335,6 +338,8 @@ block is still flushing), and during reset. Because in_ready comes from a
 register, the block decides a stall one cycle ahead and keeps a one-entry skid
 buffer for the beat taken in that cycle. Since the head of the stream is held,
 a chain that is waiting delays the packets behind it on every other chain.
+The block bounds no output latency beyond the rates of *Twister-LDPC
+specification*, section Throughput.
 
 At the no-conflict rate the engine finishes one position every 90 cycles. An
 LLR packet takes 40 input beats, and a position's decoded and row status
