@@ -167,9 +167,6 @@ $(REPORTS)/final_shift_summary.rpt: $(call stage_inputs,report_final,$(BUILD_DIR
 route: $(BUILD_DIR)/13_detail_route.odb
 final: $(BUILD_DIR)/final.gds $(BUILD_DIR)/eco.gds $(REPORTS)/final_func_summary.rpt $(REPORTS)/final_shift_summary.rpt
 
-# TRIAL ECOS
-include eco/function/eco.mk
-
 # HAND-OFF VIEWS
 # The array's owner gets the routed block of the ECO round as an abstract, three corner models, the netlist, its
 # parasitics, the constraints of both modes, the GDS and the pin order, all in one folder.
@@ -221,7 +218,7 @@ views: $(addprefix $(VIEWS)/,twister.lef twister.gds twister.v twister.spef twis
 # build, so that its GDS, the reports and parasitics of both modes, and its views come from the rules above.
 # Outputs of an earlier run are removed first, so that a failed patch leaves nothing to judge.
 .PHONY: eco
-ECO_NAME ?= hold
+ECO_NAME ?=
 ECO_BASE ?= $(BUILD_DIR)
 ECO_PATCH ?= eco/$(ECO_NAME)
 ECO_DIR = build/eco/$(ECO_NAME)
@@ -250,10 +247,15 @@ $(ECO_DIR)/15_eco.odb $(ECO_DIR)/eco.def $(ECO_DIR)/eco.v &: $(call hashed,flow/
 	echo "eco_metal $$(( $$(date +%s) - start )) s" | tee -a $(ECO_DIR)/logs/times.txt
 endif
 
+ifeq ($(ECO_NAME),)
+eco:
+	@echo "make eco needs ECO_NAME, the folder of the patch in eco/"; exit 2
+else
 eco: $(ECO_DIR)/15_eco.odb
 	@$(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE) \
 	  -o $(ECO_DIR)/15_eco.odb -o $(ECO_DIR)/eco.def -o $(ECO_DIR)/eco.v \
 	  $(ECO_DIR)/eco.gds $(ECO_DIR)/reports/final_func_summary.rpt $(ECO_DIR)/reports/final_shift_summary.rpt views
+endif
 
 # MODEL CHECK
 # Each corner's model against the flat routed block with the same parasitics and constraints, port by port.

@@ -1,3 +1,5 @@
+# This trial runs at commit 04730f2, whose make builds route-13 and includes its make rules; the current layout
+# is another, and neither the build nor continuous integration runs it.
 include = "signoff/twister.limits.toml"
 
 # Trial ECO b: the design is the RTL copy with eco/function/rtl.patch applied, which make eco-function-rtl writes

@@ -1,3 +1,5 @@
+# This trial runs at commit 04730f2, whose make builds route-13 and includes its make rules; the current layout
+# is another, and neither the build nor continuous integration runs it.
 # The trial hold ECO of route-13, made by make eco ECO_NAME=hold from the routed base in the folder "base":
 #   signoff run signoff/eco_hold.toml -D base=FOLDER --out build/signoff/eco_hold
 include = "signoff/twister.limits.toml"

@@ -1,4 +1,6 @@
 # TRIAL ECO B (FUNCTION)
+# These rules run at commit 04730f2, whose Makefile includes them and whose make builds route-13. The current
+# Makefile does not include them.
 # The RTL change stands as a patch against rtl/, applied here to a copy in the build folder. The frozen design's
 # RTL and scripts stay as they are.
 .PHONY: eco-function-rtl eco-function-synth eco-function-patch eco-function-verify eco-function-rules eco-function-netlist eco-function-equivalence eco-function-base-equivalence
