@@ -725,9 +725,12 @@ longer than the typical figure at the fast corner. The margin is 10% of the
 50 ps, the same share. Every path also keeps the 5 ps that flat timing at the
 array's top may read worse than the block alone, so the SRAM inputs are aimed
 at 10 ps past the 8 ps uncertainty and every other input at 5 ps. The flow's
-own constraints give the SRAM clock pins 13 ps of hold uncertainty for this,
-so that repair holds the margin at those pins only; the sign-off constraints
-keep 8 ps everywhere, and their hold slack at the SRAM inputs shows the margin.
+own constraints give the SRAM clock pins 18 ps of hold uncertainty, so that
+repair, which works on placement estimates, aims those inputs at 15 ps and
+leaves 5 ps for what routing and sign-off's extraction take from a short
+path, and the ECO round mends any SRAM input left under 10 ps on the routed
+block. The sign-off constraints keep 8 ps everywhere, and their hold slack at
+the SRAM inputs shows the margin.
 
 Port delays count from the mean clock arrival at the registers. Inputs have
 470 ps (rst_n 380 ps) and outputs 425 ps. A path from an input pin to an output
