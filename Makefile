@@ -200,12 +200,25 @@ $(VIEWS)/twister.gds: $(BUILD_DIR)/eco.gds
 	cp $< $@
 
 # Each mode's constraints name the clock pin that the port delays count from, found on the routed block, so that
-# they stand without the sign-off command's helper.
-views_sdc_settings = SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_LIBS
+# they stand without the sign-off command's helper. The clock arrivals and the helper's pin are read in OpenSTA on
+# the views' netlist and SPEF, in a session for each mode and corner with that corner's Liberty alone.
+views_arrivals_settings = SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_LIBS
+views_sdc_settings = VIEW_CORNERS
+VIEW_ARRIVALS = $(BUILD_DIR)/view_inputs/arrivals
+VIEW_TIMER = sta -no_splash -exit -threads $(THREADS)
 
-$(VIEWS)/twister_%.sdc: $(call stage_inputs,views_sdc,$(BUILD_DIR)/15_eco.odb $(VIEWS)/twister.spef constraints/%.sdc)
+$(VIEW_ARRIVALS)_%.txt: $(call hashed,flow/views_arrivals.tcl $(VIEWS)/twister.v $(VIEWS)/twister.spef constraints/func.sdc \
+  constraints/shift.sdc) $(BUILD_DIR)/settings/views_arrivals.txt
+	@mkdir -p $(LOGS) $(@D); echo "== views_arrivals $*"; start=$$(date +%s); \
+	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) VIEW_DIR=$(VIEWS) \
+	VIEW_SOURCE_SDC=constraints/$(word 1,$(subst _, ,$*)).sdc VIEW_ARRIVALS=$@ \
+	  $(VIEW_TIMER) flow/views_arrivals.tcl > $(LOGS)/views_arrivals_$*.log 2>&1 || { tail -40 $(LOGS)/views_arrivals_$*.log; rm -f $@; exit 1; }; \
+	echo "views_arrivals_$* $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
+
+$(VIEWS)/twister_%.sdc: $(call stage_inputs,views_sdc,constraints/%.sdc) $(foreach corner,$(VIEW_CORNERS),$(VIEW_ARRIVALS)_%_$(corner).txt)
 	@mkdir -p $(LOGS); echo "== views_sdc $*"; start=$$(date +%s); \
 	VIEW_MODE=$* VIEW_SOURCE_SDC=constraints/$*.sdc VIEW_TARGET_SDC=$@ \
+	$(foreach corner,$(VIEW_CORNERS),VIEW_ARRIVALS_$(shell echo $(corner) | tr a-z A-Z)=$(VIEW_ARRIVALS)_$*_$(corner).txt) \
 	  $(LAYOUT) flow/views_sdc.tcl > $(LOGS)/views_sdc_$*.log 2>&1 || { tail -40 $(LOGS)/views_sdc_$*.log; rm -f $@; exit 1; }; \
 	echo "views_sdc_$* $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
 

@@ -8,71 +8,49 @@ set target_sdc $::env(VIEW_TARGET_SDC)
 # being timed, the register clock pin whose arrival midway between early and late lies nearest the registers' mean.
 # The array's owner has no such helper, so the view's constraints name one pin for all corners, and the two lines
 # that source the helper and call it are replaced by one that sets that reference. Everything else in the file
-# stays as it is. The port slacks follow the reference's early and late arrivals, not only their midpoint, and on
-# route-13 the pin that the helper picked with all three corners loaded was 2.1 to 2.2 ps wider between them than
-# the helper's own pins at TT and FF, which failed the views' constraints check. The view's pin is therefore the register clock pin whose early and late arrivals lie closest to those of the
-# helper's pin at every corner. The arrivals are read per corner with all three loaded; this clock has no
-# generated clock, and at TT they came within 0.03 ps of a session with TT alone.
-read_timing 1
-read_db $build/15_eco.odb
-read_spef $build/views/twister.spef
-set ::clock_tree_built 1
-read_sdc $source_sdc
-set_propagated_clock [all_clocks]
-
-set reference [at_mean_arrival clk]
-if {[llength $reference] != 4 || [lindex $reference 2] ne "-reference_pin"} {
-  error "the port reference is not a clock pin: $reference"
-}
-
-# ARRIVALS
-# Early and late rising arrival at every register clock pin, corner by corner. Spare flops have their clock tied
-# off and give none.
-set corners {slow typical fast}
-set candidates {}
-foreach clock_pin [all_registers -edge_triggered -clock_pins] {
-  set master [get_property [get_cells -of_objects $clock_pin] ref_name]
-  if {[string match fakeram* $master] || [string match ICG* $master]} {
-    continue
-  }
-  lappend candidates [get_full_name $clock_pin]
-}
+# stays as it is. The port slacks follow the reference's early and late arrivals, not only their midpoint, so the
+# view's pin is the register clock pin whose early and late arrivals lie closest to those of the helper's pin at
+# every corner. flow/views_arrivals.tcl reads the helper's pin, the mean and the arrivals in a session for each
+# corner.
+set corners {ss tt ff}
 set early [dict create]
 set late [dict create]
+set means [dict create]
+set helper_pins [dict create]
 foreach corner $corners {
-  foreach name $candidates {
-    with_output_to_variable text {report_arrival -scene $corner -digits 6 [get_pins $name]}
-    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> pin_early pin_late]} {
-      dict set early $name $corner $pin_early
-      dict set late $name $corner $pin_late
+  set file [open $::env(VIEW_ARRIVALS_[string toupper $corner])]
+  while {[gets $file line] >= 0} {
+    if {[llength $line] == 2 && [lindex $line 0] eq "mean"} {
+      dict set means $corner [lindex $line 1]
+    } elseif {[llength $line] == 2 && [lindex $line 0] eq "helper"} {
+      dict set helper_pins $corner [lindex $line 1]
+    } elseif {[llength $line] == 3 && [string is double [lindex $line 1]] && [string is double [lindex $line 2]]} {
+      dict set early [lindex $line 0] $corner [lindex $line 1]
+      dict set late [lindex $line 0] $corner [lindex $line 2]
+    } else {
+      error "$corner arrivals: unread line '$line'"
     }
+  }
+  close $file
+  if {![dict exists $means $corner] || ![dict exists $helper_pins $corner]} {
+    error "$corner arrivals: no mean or no helper's pin"
   }
 }
 set timed {}
-foreach name $candidates {
-  if {[dict exists $early $name] && [dict size [dict get $early $name]] == [llength $corners]} {
+dict for {name at} $early {
+  if {[dict size $at] == [llength $corners]} {
     lappend timed $name
   }
 }
+set timed [lsort $timed]
 if {[llength $timed] < 1000} {
   error "only [llength $timed] register clock pins have a rising arrival at every corner"
 }
 
-# HELPER'S PIN AT EACH CORNER
-set means [dict create]
-set helper_pins [dict create]
 foreach corner $corners {
-  set mean [mean_clock_arrival clk $corner]
-  dict set means $corner $mean
-  set best ""
-  foreach name $timed {
-    set distance [expr {abs(([dict get $early $name $corner] + [dict get $late $name $corner]) / 2 - $mean)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $name
-      set best_distance $distance
-    }
+  if {[dict get $helper_pins $corner] ni $timed} {
+    error "$corner: the helper's pin [dict get $helper_pins $corner] has no arrival at every corner"
   }
-  dict set helper_pins $corner $best
 }
 
 # VIEW'S PIN
@@ -96,7 +74,7 @@ set arrivals {}
 foreach corner $corners {
   set mean [dict get $means $corner]
   set at_pin [expr {([dict get $early $pin $corner] + [dict get $late $pin $corner]) / 2}]
-  lappend arrivals [format "%s %.2f (pin %+.2f)" $corner $mean [expr {$at_pin - $mean}]]
+  lappend arrivals [format "%s %.2f (pin %+.2f)" [dict get {ss slow tt typical ff fast} $corner] $mean [expr {$at_pin - $mean}]]
 }
 puts [format "VIEWS %s reference: %d register clock pins timed, the pin's early and late arrivals within %.2f ps of the helper's pin at every corner" \
   $mode [llength $timed] $pin_worst]
