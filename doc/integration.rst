@@ -5,23 +5,23 @@ Twister-LDPC integration notes
 These notes are for the owner of the array that holds eighty copies of the
 block, forty per carrier, side by side in rows. What is seen at the ports is
 given in *Twister-LDPC interface*, and the design itself in *Twister-LDPC
-specification*. The block is ``route-13``, release 1.2, signed off at
-commit 82bb1a8: release 1.1's design, ports, pins, outline and function, with
-spare cells added for metal-only changes (run records *Spare cells* and
-*Release 1.2*). Every figure here comes from the whole sign-off run with
-``--record`` on ``route-13`` and from the project's own checks on the same
-layout, unless another run is named. Release 1.1 (``route-12``, commit
-6e0bd8b) and release 1.0 (``route-10``, commit 2f46bb9) stay buildable from
-their commits, with their figures in run records *Release 1.1* and *Release
-1.0*. The SRAMs have typical timing views only, so every figure that rests on
-them is an estimate.
+specification*. The block is ``route-15``, release 1.3, signed off at
+commit 6a66057: release 1.2's ports, pins, outline and spare cells, with
+in_ready closed at the edge that first samples rst_n low (see Reset below and
+run record *Release 1.3*). Every figure here comes from the whole sign-off
+run with ``--record`` on ``route-15`` and from the project's own checks on the
+same layout, unless another run is named. Release 1.2 (``route-13``, commit
+82bb1a8), release 1.1 (``route-12``, commit 6e0bd8b) and release 1.0
+(``route-10``, commit 2f46bb9) stay buildable from their commits, with their
+figures in their run records. The SRAMs have typical timing views only, so
+every figure that rests on them is an estimate.
 
 Outline and abutment
 ====================
 
 * The die is 594.864 x 122.580 um (72,918 um2) and the core 590.544 x
-  118.260 um, 2.16 um inside the die on every side. ``route-13`` fills
-  47.16% of the core with cells, spares, taps and macros. A row of forty copies is
+  118.260 um, 2.16 um inside the die on every side. ``route-15`` fills
+  47.38% of the core with cells, spares, taps and macros. A row of forty copies is
   23.795 mm wide.
 * The east and west edges carry no pins and abut the neighbouring copies
   directly. Along each of them lies a bank stack, two SRAMs of 33.25 x 46.8 um
@@ -57,34 +57,31 @@ Clock
 * Clock insertion delay of the rising edge from the clk pin to the register
   and SRAM clock pins, timed flat on the views' SPEF without derates and with
   the constraints' BUFx4 at the pin, by the model check; the Liberty models
-  agree with it within 2.6 ps:
+  agree with it within 2.7 ps:
 
   ======  ==========================  =============================
   Corner  Insertion, earliest-latest  Mean register arrival (ports)
   ======  ==========================  =============================
-  SS      200.4 to 241.0 ps           221.5 ps
-  TT      153.2 to 189.1 ps           170.4 ps
-  FF      127.5 to 164.0 ps           143.3 ps
+  SS      200.4 to 243.2 ps           222.0 ps
+  TT      153.4 to 193.7 ps           170.6 ps
+  FF      127.2 to 168.3 ps           143.4 ps
   ======  ==========================  =============================
 
   The mean register arrival is sign-off's, midway between early and late with
   the 5% derates, as the port budgets count it. The row's clock spine should
   be balanced to the block's clk pin with these latencies in mind.
 * Port budgets count from the mean register arrival: inputs have 470 ps
-  (rst_n 380 ps) and outputs 425 ps. The views' constraints name the
-  register clock pin whose early and late arrivals lie within 0.87 ps of
-  those of the register nearest that mean, at every corner,
-  ``u_datapath.group[4].u_group.lane[1].u_lane.posterior_new[6]$_DFF_P_/CLK``,
-  a posterior register of lane 1 in group 4, as the reference of every
-  port delay, so they stand without the sign-off command's helper that the
-  project's own constraints source. ``make views-sdc-check`` times the routed
-  block with both and compares every port's slack, in both modes at all three
-  corners; the largest difference was 1.50 ps with the constraints of commit
-  583f419. Release 1.2's own constraints, from commit 82bb1a8, named chain
-  0's ``next_position[7]`` and read up to 2.27 ps less slack at TT and FF,
-  pessimistic at every port (run record *Release 1.2*).
-* Sign-off reads +42.8 ps of setup at SS and +7.5 ps of hold at FF. The SRAM
-  inputs hold at least 15.0 ps at FF, against the 10 ps that the
+  (rst_n 380 ps) and outputs 425 ps. The views' constraints name one
+  register clock pin as the reference of every port delay,
+  ``u_egress.u_descriptor_queue.entry[7][10]$_DFFE_PP_/CLK``, a register of
+  the egress's descriptor queue, whose early and late arrivals lie within
+  0.59 ps of those of the pin that the sign-off command's helper picks at
+  each corner, so they stand without that helper, which the project's own
+  constraints source. ``make views-sdc-check`` times the routed block with
+  both and compares every port's slack, in both modes at all three corners;
+  the largest difference was 0.60 ps.
+* Sign-off reads +53.5 ps of setup at SS and +6.8 ps of hold at FF. The SRAM
+  inputs hold at least 17.9 ps at FF, against the 10 ps that the
   specification's clocking section asks there because the SRAM views are
   typical only.
 
@@ -98,11 +95,11 @@ flat top-level run should look again at these:
 * hold at the SRAM inputs at FF, whose margin rests on the typical-only views;
 * the port paths, whose budgets count from the block's mean register arrival
   and so depend on how the spine meets the clk pin;
-* the port paths with the least hold at FF, from +8.1 ps (``in_type[1]``
-  into the ingress). The block's worst hold paths, at +7.5 and +7.8 ps at FF
-  in both modes, are scan hops between read registers of banks 0 and 1,
-  whose launch and capture flops share a leaf of the block's tree, so the
-  top's clock moves both alike.
+* the input ports with the least hold at FF in the functional mode, from
+  +22.7 ps (``scan_in[0]``) and +28.7 ps (``in_data[1]``), as the views'
+  constraints check times them with the project's constraints. The block's
+  worst hold path, +6.8 ps at FF in both modes, is a scan hop from bank 0's
+  ``read_done`` to bank 1's ``macro_write``, inside the block.
 
 Reset
 =====
@@ -132,7 +129,7 @@ Scan
   scan_out the value shifted in n cycles earlier, inverted when n is odd, so
   chains 1, 3, 5 and 7 invert. ``make scan-check`` flushes each chain and
   checks this.
-* Shift runs at 10 ns. Shift-mode hold at FF is +7.5 ps.
+* Shift runs at 10 ns. Shift-mode hold at FF is +6.8 ps.
 * The 99 spare flops are outside the chains, with their clock, data, scan
   input and scan enable tied low.
 
@@ -141,16 +138,16 @@ Power
 
 * VDD and VSS come in on the block's M8 and M9 straps, which are its supply
   pins.
-* Power on the workload run: 121.0 mW at TT (release 1.0: 143.5 mW). Of it,
-  65.0 mW are the ten SRAMs: their Liberty's own figure on the workload's
-  activity, 33.0 mW, plus the 3 mW for each 64 x 256 and 4 mW for each
+* Power on the workload run: 122.3 mW at TT (release 1.0: 143.5 mW). Of it,
+  64.8 mW are the ten SRAMs: their Liberty's own figure on the workload's
+  activity, 32.8 mW, plus the 3 mW for each 64 x 256 and 4 mW for each
   256 x 128 that the requirements give for IR analysis, 32 mW in all, which
   the sign-off command adds to each instance's own figure. The cells draw
-  55.9 mW, of which the spares draw leakage only.
-* Static IR drop from the block's pins: 1.40% on VDD and 1.32% on VSS, both
-  at the bank 0 SRAMs. The requirements' 3% per rail is shared between the
+  57.6 mW, of which the spares draw leakage only.
+* Static IR drop from the block's pins: 1.38% on VDD, at the bank 0 SRAMs,
+  and 1.31% on VSS, at the bank 3 SRAMs. The requirements' 3% per rail is shared between the
   block and the array's grid, since the drops add, so the block leaves the
-  array's grid 1.60% of VDD and 1.68% of VSS down to its pins. Sign-off fed
+  array's grid 1.62% of VDD and 1.69% of VSS down to its pins. Sign-off fed
   the block over all of its top straps, so a grid with fewer feed points may
   read more drop inside the block as well.
 
@@ -161,8 +158,8 @@ Spare cells and metal-only changes
   1,386 cells in all, so that a timing or logic fix after the base masks can
   be made in the metal alone. Each cluster holds two INVx2, two BUFx2, NAND2,
   NOR2, AND2, OR2, AOI21, OAI21, AO22, XOR2, a scan flop (SDFHx1) and a
-  TIELOx1, all RVT. Every register lies within 22 um of a cluster (20.4 um at
-  most on ``route-13``). The specification's section *Spare cells* gives the
+  TIELOx1, all RVT. Every register lies within 22 um of a cluster (20.6 um at
+  most on ``route-15``). The specification's section *Spare cells* gives the
   plan.
 * The spares are named ``spare_cCC_rRR_KIND``. Their inputs are tied low by
   the cluster's tie cell and their outputs are open, so they draw leakage
@@ -180,7 +177,8 @@ Spare cells and metal-only changes
   holds the base layers, pins, pin order, outline and placement frozen
   against the block's DEF. Two trials on ``route-13``, a hold fix and a change
   of next-state logic, are recorded and not released (run records *Trial ECO a
-  (hold)* and *Trial ECO b (function)*).
+  (hold)* and *Trial ECO b (function)*); their patches name ``route-13``'s
+  cells and nets and run at commit 04730f2.
 
 Hand-off views
 ==============
@@ -189,9 +187,9 @@ The small views are committed in ``views/``, each with a first line that
 names the script that wrote it, and sign-off holds each equal to the one that
 ``make views`` has just built from the routed block. The GDS, the netlist and
 the SPEF are too large to commit. ``make views`` writes them into
-``build/twister/views``, and the run record *Release 1.2* gives each one's
-size and SHA-256 for release 1.2 (*Release 1.1* and *Release 1.0* for the
-earlier releases).
+``build/twister/views``, and the run record *Release 1.3* gives each one's
+size and SHA-256 for release 1.3 (the records of the earlier releases for
+theirs).
 
 =====================  ========================================================
 File                   Contents
@@ -230,5 +228,5 @@ same SPEF and the functional constraints in OpenSTA, and compares every port.
 Both sessions count the port delays from the clock pin, since the model has no
 registers to take a mean arrival from, and both keep the BUFx4 driver and 10 fF
 load. It fails on a difference over 10 ps, on a port that either side leaves
-untimed, and on any driver with a load but no parasitics. On ``route-13`` the
-largest difference was 2.6 ps.
+untimed, and on any driver with a load but no parasitics. On ``route-15`` the
+largest difference was 2.7 ps.

@@ -41,6 +41,8 @@ spare-4   Spare cells           GDS                 +59.6     0         +7.1    
 route-13  Spare cells           GDS                 +33.2     0         +7.4        0 (1265)  0         69,838       47.16%
 eco-a     Trial ECO a (hold)    GDS                 +33.2     0         +7.9        not run   0         69,838       47.16%
 eco-b     Trial ECO b           GDS                 +33.2     0         +7.4        not run   0         69,838       47.16%
+route-14  Release 1.3           GDS                 +20.1     0         +7.5        0 (654)   0         69,838       47.39%
+route-15  Release 1.3           GDS                 +46.9     0         +6.8        0 (746)   0         69,838       47.38%
 ========  ====================  ==================  ========  ========  ==========  ========  ========  ===========  ============
 
 ``place-1`` ran on an older working copy of the RTL than the other runs. The faults that the flow must stop
@@ -49,9 +51,9 @@ on were made once on copies of ``place-3`` (Flow failure checks). The WNS and ho
 count and run time. The clock tree's trials on the placed design are in their own record (Clock
 tree).
 
-``layout.png`` shows ``route-13``: the placement density over the die after routing and fill, with the bank
+``layout.png`` shows ``route-15``: the placement density over the die after routing and fill, with the bank
 stacks at both ends and the check stores inside them. ``block.png``, drawn by ``make block-picture``
-(``scripts/block_picture.py``) from the DEF of ``route-13``, shows the block itself: the SRAMs, the cells coloured
+(``scripts/block_picture.py``) from the DEF of ``route-15``, shows the block itself: the SRAMs, the cells coloured
 by unit (registers by unit, other logic grey, clock tree white, hold buffers red, spare cells magenta and drawn
 taller than they are), the M8 and M9 supply straps and the signal pins. The whole sign-off ran on ``route-9`` and then on ``route-10``, whose run wrote ``signoff.csv``.
 The further DRC draws on ``route-10`` and ``route-12`` stand in their own record (DRC draws), and the release run from a clean
@@ -93,3 +95,11 @@ stage, and judged by the whole sign-off with the base frozen, which passed and w
 ``eco-b`` is trial ECO b, a change of the egress port enable's next state put into the spare cells of the
 ``route-13`` by the metal-only ECO stage, with the base's placement and cells frozen (Trial ECO b
 (function)). Both trials' DRC figures are the router's marker counts after the reroute.
+
+``route-14`` and ``route-15`` are release 1.2's design with in_ready closed at the edge that first samples rst_n
+low. ``route-14``, built from the RTL of commit 4a7c624 with release 1.2's flow, left one SRAM input with 9.5 ps of
+hold at FF under sign-off's extraction, against the specification's 10 ps, and views' constraints 3.03 ps from the
+project's; its sign-off runs were stopped. ``route-15`` aims the SRAM inputs' hold higher and reads the views'
+arrivals one corner at a time, and is release 1.3. Both, with the record and release runs of ``route-15`` and the
+fault that the mend closes, stand in their own record (Release 1.3). The two trial ECOs name cells and nets of
+``route-13`` and run at commit 04730f2, whose make builds that layout.

@@ -25,6 +25,10 @@ staging_three  chains 0, 2 and 5, started and ended together                    
 wrap           chain 2, 65,600 positions and then 4                        17,254,135  pass
 =============  ==========================================================  ==========  ======
 
+Since release 1.3, sign-off's run of the reset case resets with two low samples, and ``make directed`` runs the
+case with the bench's default of ten low samples: three chains before the reset, two after it, and the first beat
+after the reset offered together with the release. On the RTL of commit 4a7c624 it passes in 3,658 cycles.
+
 To see that ``make directed`` fails, one row status beat of ``staging_two`` was changed to a wrong count. The
 run stopped at that beat (``BENCH FAIL chain 4 beat 99``) and the target exited with an error.
 
